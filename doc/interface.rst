@@ -1,0 +1,402 @@
+Interface
+=========
+
+The inbound write accelerator (IWA) takes posted 64-byte writes from four
+PCIe root-port stacks, decides for each line whether it can go straight to
+memory or must take the coherent path through the home agent, and sends it
+out on one of two egress ports.
+Lines of one ingress port leave in the order in which they were accepted.
+This document gives what is seen at the ports and registers, and is the
+reference that the testbench checks against.
+
+All core ports are sampled and driven on the rising edge of ``clk``.
+The APB ports use ``apb_clk``.
+Cycle numbers below count rising edges of ``clk``.
+A transfer happens at an edge where both valid and ready are high.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 1.111 ns
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, active low, asynchronous at the pin
+   * - ``apb_clk``
+     - in
+     - 1
+     - APB clock, 10 ns, asynchronous to ``clk``
+   * - ``apb_rst_n``
+     - in
+     - 1
+     - APB reset, active low, asynchronous at the pin
+   * - ``igP_valid``
+     - in
+     - 1
+     - ingress beat valid, port P = 0 to 3
+   * - ``igP_ready``
+     - out
+     - 1
+     - ingress ready, from a register
+   * - ``igP_last``
+     - in
+     - 1
+     - set on the second beat of a write
+   * - ``igP_hdr``
+     - in
+     - 64
+     - write header, taken with the first beat
+   * - ``igP_data``
+     - in
+     - 256
+     - beat data
+   * - ``egE_valid``
+     - out
+     - 1
+     - egress line valid, E = 0 or 1, high for one cycle per line
+   * - ``egE_hdr``
+     - out
+     - 74
+     - egress header
+   * - ``egE_data``
+     - out
+     - 512
+     - line data, first beat in bits 255:0
+   * - ``egE_credit``
+     - in
+     - 1
+     - returns one egress credit
+   * - ``upd_valid``
+     - in
+     - 1
+     - notice valid
+   * - ``upd_ready``
+     - out
+     - 1
+     - notice ready, from a register
+   * - ``upd_alloc``
+     - in
+     - 1
+     - 1 for an allocation, 0 for an eviction
+   * - ``upd_addr``
+     - in
+     - 40
+     - line address A[45:6] of the notice
+   * - ``cpl_valid``
+     - in
+     - 2
+     - completion valid, one bit per lane
+   * - ``cpl_id``
+     - in
+     - 16
+     - tracker id of lane L in bits 8L+7:8L
+   * - ``apb_*``
+     - in/out
+     -
+     - AMBA APB slave: ``paddr`` (12), ``psel``, ``penable``, ``pwrite``,
+       ``pwdata`` (32), ``prdata`` (32), ``pready``, ``pslverr``
+   * - ``scan_en``
+     - in
+     - 1
+     - shift enable, 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16
+     - scan chains
+
+Ingress header
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 39:0
+     - line address A[45:6]
+   * - 40
+     - force_coherent
+   * - 63:41
+     - attributes, carried to egress unchanged
+
+Address bits 1:0 of the line address select the filter slice.
+Bits 9:2 are the set index and bits 39:10 the 30-bit tag.
+
+Egress header
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 39:0
+     - line address
+   * - 40
+     - coherent: 1 for the coherent path, 0 for memory
+   * - 48:41
+     - tracker id {slice[1:0], entry[5:0]}
+   * - 50:49
+     - source ingress port
+   * - 73:51
+     - attributes
+
+A coherent write carries the conflict-table entry that holds it
+(0 to CT_ENTRIES-1).
+A memory-path write carries its memory-path tracker entry as 48 + index
+(48 to 63), and keeps that id if it is later revoked and sent coherent.
+
+Ingress
+-------
+
+A write is exactly two beats, and the header is taken with the first.
+``igP_last`` is 0 on the first beat and 1 on the second.
+Beats of one write need not be in consecutive cycles.
+
+``igP_ready`` comes from a register.
+It is high only while the port is out of reset, filter initialization is
+done, and the port holds a free line slot and room in its header queue.
+Once a first beat has been accepted, ``igP_ready`` stays high until the
+second beat of that write has been accepted, so no beat in flight is refused.
+``igP_ready`` changes only between writes.
+
+Each port has 32 line slots in the commit unit.
+A slot is taken by the first beat and freed after the line has been read out
+for egress.
+
+Framing errors:
+
+* A beat with ``igP_last`` = 1 that does not follow a first beat is dropped
+  and counted in INGRESS_ERRORS.
+  This happens, for example, after a core reset of the block alone while the
+  root-port stack still holds the second beat of a write.
+* A beat that follows a first beat is taken as the second beat whatever
+  ``igP_last`` holds.
+  If ``igP_last`` is 0 there, INGRESS_ERRORS counts one.
+
+Egress
+------
+
+Egress 0 carries ports 0 and 1, and egress 1 carries ports 2 and 3.
+Each ingress port's lines leave in the order in which their first beats were
+accepted.
+Between the two ports of an egress pair the order is free; the pair is shared
+round robin among ports whose oldest line is decided and whose data is
+complete.
+
+Each egress transfer spends one credit.
+Each egress port holds EG_CREDITS = 8 credits after a core reset.
+A cycle with ``egE_credit`` high returns one credit.
+The receiver never returns more credits than it has been sent lines;
+returns beyond 8 held credits are ignored.
+
+A line is sent with ``egE_valid`` high for one cycle.
+There is no ready: a credit stands for room at the receiver.
+Each egress port can send one line every cycle.
+
+Decision rule
+-------------
+
+A write goes coherent if any of these holds, and to memory otherwise:
+
+* force_coherent is set in its header;
+* filtering is disabled for its slice (CONTROL.filter_enable);
+* a valid way of its set, with good parity, holds its tag;
+* any way of its set fails parity;
+* the overflow count of its set is not zero;
+* an allocation notice for its line has reached the slice and has not yet
+  been written into the filter;
+* the slice's conflict table holds its line (a coherent write in flight);
+* the slice's memory-path tracker holds its line (a memory-path write whose
+  line has not left egress);
+* the memory-path tracker has no free entry.
+
+A coherent write holds a conflict-table entry until its completion arrives.
+A memory-path write holds a memory-path tracker entry until its line leaves
+egress.
+
+Each slice has CT_ENTRIES = 32 conflict-table entries and 16 memory-path
+tracker entries.
+A slice holds CT_ENTRIES coherent writes in flight before ingress
+back-pressures for lines of that slice.
+
+Two writes to one line, from one port or from several, are ordered by
+their decisions in the slice.
+A write that is decided while an earlier write to the same line is in
+flight in that slice always goes coherent.
+This holds also for back-to-back writes decided in consecutive cycles.
+
+Header-to-decision latency, from the edge at which ingress accepts the first
+beat to the edge at which the slice registers its decision, is at most 7
+cycles when nothing else contends for the slice.
+
+Notices
+-------
+
+A notice is taken at an edge with ``upd_valid`` and ``upd_ready`` high.
+``upd_ready`` comes from a register and is high only while every slice's
+notice queue has room for all notices already accepted toward it, and the
+block is out of reset with initialization done.
+Notices are steered to slices by address bits 1:0.
+
+A notice is applied to the filter copy by read-modify-write:
+
+* An allocation whose tag is already valid in the set is a duplicate.
+  It changes nothing and counts in NOTICE_ERRORS.
+* Otherwise an allocation writes its tag, with valid and good parity, into
+  the lowest-numbered way that is not valid and has good parity.
+* An allocation that finds no such way adds one to the set's overflow count
+  and counts in OVERFLOW_EVENTS.
+  The line is not tracked.
+* An eviction that matches a valid way with good parity clears that way
+  (tag, valid and parity all 0).
+* An eviction that matches no way subtracts one from the overflow count if
+  it is not zero, and counts in NOTICE_ERRORS if it is zero.
+
+The overflow count is 3 bits and saturates at 7.
+Once at 7 it stays there, and the set goes coherent, until the next core
+reset.
+
+A way with bad parity is never matched, never chosen as free, and is written
+back unchanged by a notice.
+
+Notice visibility contract
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A notice accepted at edge a is honoured by every decision registered at
+edge a + V_d or later, with V_d = 4.
+No memory-path line whose address equals that of an allocation notice
+accepted at edge a leaves egress at edge a + V or later, with V = 8.
+A memory-path write whose line has not started to leave when the allocation
+reaches the slice is revoked and leaves coherent.
+
+Full-rate condition
+~~~~~~~~~~~~~~~~~~~
+
+All four ingress ports run at one write every two cycles while notices
+arrive at up to one every two cycles over the block, spread evenly over the
+slices, with egress credits returned within 8 cycles and completions within
+64 cycles.
+The same holds with filtering disabled and every write coherent.
+
+Completions
+-----------
+
+``cpl_valid[L]`` with ``cpl_id[8L+7:8L]`` = {slice, entry} frees the
+tracker entry of a coherent write.
+Both lanes are always accepted, also in one cycle and to one slice.
+An entry below CT_ENTRIES frees a conflict-table entry.
+An entry 48 + i frees memory-path tracker entry i of a revoked write.
+A completion that names an entry that holds no coherent write is ignored and
+counts in CPL_ERRORS.
+
+Registers
+---------
+
+APB addresses are byte addresses of 32-bit registers.
+Addresses below 0x800 are core registers in the ``clk`` domain, reached
+through the clock-domain bridge.
+Addresses from 0x800 are APB-side registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x000
+     - ID
+     - RO
+     - 0x1A4A0100
+     - block identification
+   * - 0x004
+     - CONTROL
+     - RW
+     - 0
+     - bits 3:0 filter_enable per slice; bits 7:4 parity_inject per slice
+   * - 0x008
+     - STATUS
+     - RO
+     -
+     - bit 0 init_done
+   * - 0x010
+     - MEM_WRITES
+     - RO
+     - 0
+     - writes decided to memory
+   * - 0x014
+     - COH_WRITES
+     - RO
+     - 0
+     - writes decided coherent
+   * - 0x018
+     - OVERFLOW_EVENTS
+     - RO
+     - 0
+     - allocations that found no free way
+   * - 0x01C
+     - PARITY_ERRORS
+     - RO
+     - 0
+     - filter reads that found a way with bad parity
+   * - 0x020
+     - NOTICE_ERRORS
+     - RO
+     - 0
+     - duplicate allocations and unmatched evictions
+   * - 0x024
+     - INGRESS_ERRORS
+     - RO
+     - 0
+     - framing errors on the ingress ports
+   * - 0x028
+     - CPL_ERRORS
+     - RO
+     - 0
+     - completions to an entry that holds no coherent write
+   * - 0x800
+     - SCRATCH
+     - RW
+     - 0
+     - APB-side register, cleared only by the APB reset
+
+Counters are 32 bits, wrap, and are cleared by the core reset.
+Writes to read-only registers are ignored without an error.
+While parity_inject of a slice is set, every notice write in that slice
+stores the way that it changes with inverted parity.
+
+An access gets PSLVERR, with PRDATA 0, when its address is not in the map,
+or it is to a core register while the core is in reset or filter
+initialization is not done, or a core reset arrives while it waits.
+APB-side registers answer with one wait state.
+Core registers answer after the bridge round trip.
+
+Resets
+------
+
+A core reset (``rst_n``) clears all ``clk`` state, drops writes and notices
+in flight, holds ``igP_ready`` and ``upd_ready`` low, and answers APB
+accesses to core registers with PSLVERR until initialization is done.
+The home agent and the egress receivers are reset with the block; the
+root-port stacks need not be.
+After the reset ends, each slice writes zeros with good parity to all 256
+sets, which takes 256 cycles, and then the ready outputs may rise.
+APB-side registers keep their values.
+
+An APB reset (``apb_rst_n``) clears the APB-side registers and flushes the
+bridge on both sides.
+Core traffic and core registers carry on.
+
+Each reset is synchronized into the other domain for the bridge.
