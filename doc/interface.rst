@@ -383,6 +383,51 @@ initialization is not done, or a core reset arrives while it waits.
 APB-side registers answer with one wait state.
 Core registers answer after the bridge round trip.
 
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - Two writes to one line from one port
+     - They leave in ingress order.
+       The later one goes coherent if the earlier one is still in flight in
+       the slice (in its conflict table or memory-path tracker) when the later
+       one is decided, also when they are decided in consecutive cycles.
+   * - Writes to one line from several ports
+     - Their order at egress is free.
+       Each is decided in the slice in admission order, and every write
+       decided while an earlier one to the line is in flight goes coherent.
+   * - A notice and a lookup to one set
+     - A lookup decided at edge a + V_d or later honours a notice accepted at
+       edge a.
+       A lookup decided earlier may or may not honour it.
+       A memory-path write that misses the notice is revoked, so that no
+       memory-path line leaves at edge a + V or later.
+   * - Two notices to one set
+     - Both are applied, in the order in which they were accepted.
+   * - A completion and an allocation of a conflict-table entry
+     - An entry freed by a completion is free from the next cycle.
+       A write decided in the cycle of the completion may still count the
+       freed entry as a match, and then goes coherent.
+   * - A revoke and a release of one tracker entry
+     - If the line has started to leave, the revoke is dropped and the
+       release frees the entry.
+       A revoke that arrives for an entry that has already been released and
+       reused is dropped, because tracker ids carry a generation bit.
+   * - Two completions to one slice in one cycle
+     - Both are taken.
+   * - An APB access and a core reset
+     - An access to a core register that is waiting when the core reset
+       arrives, or that starts during reset or initialization, ends with
+       PSLVERR.
+       Accesses to APB-side registers are not affected.
+   * - An APB access and an APB reset
+     - The access in progress is abandoned, and the bridge is flushed on both
+       sides.
+
 Resets
 ------
 
