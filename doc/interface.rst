@@ -195,10 +195,10 @@ round robin among ports whose oldest line is decided and whose data is
 complete.
 
 Each egress transfer spends one credit.
-Each egress port holds EG_CREDITS = 8 credits after a core reset.
+Each egress port holds EG_CREDITS = 16 credits after a core reset.
 A cycle with ``egE_credit`` high returns one credit.
 The receiver never returns more credits than it has been sent lines;
-returns beyond 8 held credits are ignored.
+returns beyond 16 held credits are ignored.
 
 A line is sent with ``egE_valid`` high for one cycle.
 There is no ready: a credit stands for room at the receiver.
@@ -285,8 +285,12 @@ Full-rate condition
 
 All four ingress ports run at one write every two cycles while notices
 arrive at up to one every two cycles over the block, spread evenly over the
-slices, with egress credits returned within 8 cycles and completions within
-64 cycles.
+slices, with each egress credit returned within 8 cycles of its transfer and
+each completion within 32 cycles of its line's egress transfer.
+The egress credit loop is then at most 12 cycles, which 16 credits cover at
+one line a cycle.
+A slice then holds at most about 0.5 x (32 + 12) = 22 coherent writes at
+once, within its CT_ENTRIES.
 The same holds with filtering disabled and every write coherent.
 
 Completions
@@ -445,3 +449,5 @@ bridge on both sides.
 Core traffic and core registers carry on.
 
 Each reset is synchronized into the other domain for the bridge.
+Each reset must stay asserted for at least two rising edges of its own clock,
+with both clocks running.

@@ -37,7 +37,7 @@ package iwa_pkg;
   localparam int IN_FIFO_DEPTH = 8;
   localparam int NOTICE_DEPTH = 8;
   localparam int HDR_QUEUE_DEPTH = 4;
-  localparam int EG_CREDITS = 8;
+  localparam int EG_CREDITS = 16;
 
   // egress header fields
   localparam int EG_HDR_W = ADDR_W + 1 + TRK_W + PORT_W + ATTR_W;

@@ -1,0 +1,158 @@
+Design review
+=============
+
+The plan was reviewed before design work started, by reviewers who had no
+part in writing it and worked from the statement of work and the plan alone.
+Between them they covered ordinary operation, limits, errors and mode
+changes, and the budgets.
+They worked concrete cases through the plan step by step, recomputed its
+budgets against the floorplan and the kit's views, and kept only faults that
+they could show with a failing case.
+The plan was then corrected, and no requirement was relaxed.
+A later change to the architecture is reviewed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - With filtering disabled after reset, all writes are coherent.
+       Two arrive a cycle while one completion lane frees one entry a cycle,
+       so the 128 conflict-table entries fill in about 128 cycles.
+       Each port then gets a write every 4 cycles against 2.
+     - serious
+     - A second completion lane (``cpl_valid[1:0]``, ``cpl_id[15:0]``).
+       Each slice frees two entries a cycle.
+     - Workload run with filtering disabled and all four ports at full rate,
+       with ``write_interval_cycles`` at most 2.0.
+   * - 2
+     - With the conflict table split by port, one port writing a single hot
+       line stops at its ninth write while 24 entries are free.
+       At full rate it would need each completion within about 16 cycles.
+       This contradicts the rule that a slice holds CT_ENTRIES coherent
+       writes before it back-pressures.
+     - serious
+     - One pool of CT_ENTRIES admission credits per slice, shared by the
+       ports, with in-order admission per port and work-conserving egress.
+     - Deadlock check of the message model with the shared pool.
+       Testbench run of one port into one slice, all coherent, with a long
+       completion delay, which back-pressures only at CT_ENTRIES in flight.
+   * - 3
+     - A run of notices to one slice keeps its queue above half full.
+       Each notice takes two port cycles and wins every arbitration, so all
+       four ports stop behind headers for that slice.
+     - serious
+     - After each read-modify-write, waiting lookups get the next two port
+       cycles.
+       The full rate is stated for notices up to one every two cycles over
+       the block.
+     - Workload run with notices at that rate.
+       Directed run with a notice burst to one slice and an assertion on the
+       longest lookup wait.
+   * - 4
+     - A notice reads its set at r and writes it at r + 2, leaving the bypass
+       early.
+       A lookup that reads the set at r + 1 misses the notice and goes to
+       memory, and a second notice that reads at r + 1 writes back without
+       the first notice's way.
+     - serious
+     - The write follows its read in the next cycle, so a notice holds the
+       port for two consecutive cycles.
+       A notice stays in S3's compare until its write has been taken.
+     - Pipeline model with that slot.
+       Directed runs with a lookup and an allocation to one set in adjacent
+       cycles, and with two notices to one set back to back.
+   * - 5
+     - S0 is a single register and admission credits count only table
+       entries.
+       A header that loses the SRAM port is overwritten by the next one, and
+       its port hangs.
+     - serious
+     - A slice input FIFO with its own credits in the crossbar, sized for the
+       credit loop and the longest wait for the port.
+     - Directed run streaming headers into a slice whose notice queue is over
+       half full, with a scoreboard that counts each write and an assertion
+       on FIFO overflow.
+   * - 6
+     - A write decided for memory at t waits tens of cycles behind older
+       lines or egress credits.
+       An allocation for its line arrives at t + 1, the CPU fills the line
+       from memory, and the write then lands, so the cached copy is stale.
+     - serious
+     - A memory-path tracker in each slice holds the write until its line
+       leaves egress.
+       An allocation that matches it revokes the decision in the commit
+       unit, and V in the notice visibility contract is counted to the
+       egress edge.
+     - Message-model property that no write reaches memory while its line
+       can be cached.
+       Directed run with a memory decision, then an allocation for the line
+       during an egress credit stall, after which the line leaves coherent.
+   * - 7
+     - With one free entry in a notice queue, two notices to that slice are
+       accepted in consecutive cycles.
+       The second waits about five cycles in the update router, and a write
+       to its line goes to memory meanwhile.
+     - serious
+     - ``upd_ready`` is high only while each slice's queue has room for all
+       notices already accepted toward it.
+     - Directed run with the queues near full and back-to-back notices to
+       one slice, with an assertion that an accepted notice reaches its
+       queue within the stated cycles.
+   * - 8
+     - A core reset alone arrives after the first beat of a write.
+       The root-port stack holds the second beat through the reset, the beat
+       counter pairs it with the next write's first beat, and all later
+       writes on that port are built from halves.
+     - serious
+     - ``igP_last`` marks the second beat.
+       A second beat without a first one after reset is dropped and counted
+       in INGRESS_ERRORS.
+     - Core reset alone between the two beats of a write in mid-traffic,
+       with the traffic after it checked.
+   * - 9
+     - The commit unit does not fit its first outline of 73 x 180 um.
+       Its order queues alone hold about 9,300 flops (3,400 um2 at
+       0.3645 um2), so at 46% it needs 17,000 to 22,000 um2, and the die
+       drifts to 2.2:1.
+     - serious
+     - Partitions sized from flop counts, with queue entries clock-gated
+       instead of held by multiplexers.
+       The outline is now 448 x 224 um (Design plan, section Floorplan).
+     - First synthesis cell and flop counts per level, the floorplan
+       recomputed from them, and the utilization and outline check at
+       placement.
+   * - 10
+     - With slice supply pins on M6 and an abstract that blocks whole
+       layers, about 1,000 eastbound wires must pass through the 12 um north
+       channel, which has about 770 horizontal tracks.
+     - serious, minor with an exact abstract
+     - Slice supply pins on M5, abstracts written with the exact shapes of
+       pins and straps, and M6 over the slices left to the top.
+     - Slice abstract inspected for M6 obstructions, top global route
+       without overflow, and the layout picture.
+   * - 11
+     - The top's 2.0% of IR drop needs a fine feed over the commit unit,
+       where the regfiles alone give about 4.9 W/mm2.
+       At a 50 um bump pitch the top's drop there is about 4%.
+     - minor
+     - Bump sites on M9 at a stated pitch, 35 um or finer over the commit
+       unit.
+       The pitch is 30 um over the whole die (Design plan, section Bump
+       pitch).
+     - Top-level IR run with those sites as sources, and the script that
+       adds the levels' drops.
+
+The reviewers also recomputed the following and found that they hold: the
+edge pin counts, the port budgets, the window between partitions (about
+390 ps for about 330 um), the clock insertion, S3 with the SRAM clock-to-output
+counted in S2, the header-to-decision latency of 5 cycles, notice visibility
+at the decision, the slot reuse rule and the address split.
+Their pin counts (1,288 on the north edge and 1,228 on the east) predate the
+``igP_last`` pins of finding 8 and the second completion lane of finding 1.
+The edges now carry 1,292 and 1,237 pins.
