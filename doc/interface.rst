@@ -381,6 +381,7 @@ Writes to read-only registers are ignored without an error.
 While parity_inject of a slice is set, every notice write in that slice
 stores the way that it changes with inverted parity.
 
+An address whose bits 1:0 are not zero is not in the map.
 An access gets PSLVERR, with PRDATA 0, when its address is not in the map,
 or it is to a core register while the core is in reset or filter
 initialization is not done, or a core reset arrives while it waits.
@@ -447,6 +448,9 @@ APB-side registers keep their values.
 An APB reset (``apb_rst_n``) clears the APB-side registers and flushes the
 bridge on both sides.
 Core traffic and core registers carry on.
+An access to a core register in the first cycles after an APB reset waits
+until the bridge has left reset (a few ``apb_clk`` cycles) and then completes
+normally.
 
 Each reset is synchronized into the other domain for the bridge.
 Each reset must stay asserted for at least two rising edges of its own clock,
