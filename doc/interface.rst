@@ -225,7 +225,7 @@ A coherent write holds a conflict-table entry until its completion arrives.
 A memory-path write holds a memory-path tracker entry until its line leaves
 egress.
 
-Each slice has CT_ENTRIES = 32 conflict-table entries and 16 memory-path
+Each slice has CT_ENTRIES = 48 conflict-table entries and 16 memory-path
 tracker entries.
 A slice holds CT_ENTRIES coherent writes in flight before ingress
 back-pressures for lines of that slice.
@@ -354,7 +354,7 @@ Addresses from 0x800 are APB-side registers.
      - PARITY_ERRORS
      - RO
      - 0
-     - filter reads that found a way with bad parity
+     - lookups and notice reads that found a way with bad parity
    * - 0x020
      - NOTICE_ERRORS
      - RO
@@ -369,7 +369,8 @@ Addresses from 0x800 are APB-side registers.
      - CPL_ERRORS
      - RO
      - 0
-     - completions to an entry that holds no coherent write
+     - cycles in which a slice took at least one completion to an entry
+       that holds no coherent write
    * - 0x800
      - SCRATCH
      - RW

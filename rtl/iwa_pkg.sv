@@ -28,7 +28,7 @@ package iwa_pkg;
   localparam int ENTRY_W = 6;
   localparam int SLICE_W = 2;
   localparam int TRK_W = SLICE_W + ENTRY_W;
-  localparam int CT_ENTRIES = 32;
+  localparam int CT_ENTRIES = 48;
   localparam int MT_ENTRIES = 16;
   localparam int MT_W = 4;
   localparam int MT_BASE = 48;
