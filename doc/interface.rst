@@ -198,9 +198,11 @@ Each egress transfer spends one credit.
 Each egress port holds EG_CREDITS = 16 credits after a core reset.
 A cycle with ``egE_credit`` high returns one credit.
 The receiver never returns more credits than it has been sent lines;
-returns beyond 16 held credits are ignored.
+a return is ignored when 16 credits are held before that cycle's transfer
+is counted.
 
 A line is sent with ``egE_valid`` high for one cycle.
+``egE_hdr`` and ``egE_data`` are defined only while ``egE_valid`` is high.
 There is no ready: a credit stands for room at the receiver.
 Each egress port can send one line every cycle.
 
@@ -277,8 +279,9 @@ A notice accepted at edge a is honoured by every decision registered at
 edge a + V_d or later, with V_d = 4.
 No memory-path line whose address equals that of an allocation notice
 accepted at edge a leaves egress at edge a + V or later, with V = 8.
-A memory-path write whose line has not started to leave when the allocation
-reaches the slice is revoked and leaves coherent.
+A line starts to leave three edges before its ``egE_valid``.
+A memory-path write whose line starts to leave at edge a + 5 or later leaves
+coherent; one that started earlier leaves egress by edge a + 7.
 
 Full-rate condition
 ~~~~~~~~~~~~~~~~~~~
