@@ -1,0 +1,20 @@
+module slvt_share_over(clk, a, b, y, q);
+  input clk;
+  input a;
+  input b;
+  output y;
+  output q;
+  wire n1;
+  wire n2;
+  wire n3;
+  wire [127:0] unused_read;
+  NAND2xp5_ASAP7_75t_SL g1 (.A(a), .B(b), .Y(n1));
+  INVx1_ASAP7_75t_SL g2 (.A(n1), .Y(n2));
+  NOR2xp33_ASAP7_75t_SL g3 (.A(n2), .B(a), .Y(n3));
+  BUFx2_ASAP7_75t_L g4 (.A(n3), .Y(y));
+  DFFHQNx1_ASAP7_75t_R r1 (.CLK(clk), .D(n3), .QN(q));
+  TAPCELL_ASAP7_75t_R tap1 ();
+  FILLERxp5_ASAP7_75t_R fill1 ();
+  DECAPx2_ASAP7_75t_R decap1 ();
+  fakeram_256x128 ram (.rd_out(unused_read), .addr_in(8'h00), .we_in(1'b0), .wd_in(128'h0), .clk(clk), .ce_in(1'b0));
+endmodule
