@@ -1,0 +1,30 @@
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# rails in the channels, M7 to M9 over the whole die
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 8.64 -offset 4.32
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 17.28 -offset 8.64
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 17.28 -offset 8.64
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Slices have their supply pins on M5 and keep M6 for the top's eastbound
+# data, so they get sparse M6 straps. The kit's rules want M6 to M7 cuts
+# further apart than pdngen puts them.
+define_pdn_grid -name slice -voltage_domains CORE -macro -cells iwa_slice \
+  -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid slice -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 4.32
+add_pdn_connect -grid slice -layers {M5 M6}
+add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# the commit unit has its supply pins on M6, under the M7 straps
+define_pdn_grid -name commit -voltage_domains CORE -macro -cells iwa_commit \
+  -halo {0.5 0.5 0.5 0.5}
+add_pdn_connect -grid commit -layers {M6 M7} -cut_pitch {0.078 0.078}
