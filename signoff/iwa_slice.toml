@@ -1,0 +1,31 @@
+include = "signoff/iwa_slice.limits.toml"
+design = "designs/iwa_slice.json"
+
+[files]
+synth = "build/synth/iwa_slice/netlist.v"
+def = "build/flow/iwa_slice/final.def"
+gds = "build/flow/iwa_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/iwa_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/iwa_slice.sdc"]
+
+# partition pins: inputs arrive by 60% of the period, outputs leave by 25%
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 75.0]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops after the floorplan, and the chains are stitched after global placement"
