@@ -232,8 +232,8 @@ tracker entries.
 A slice holds CT_ENTRIES coherent writes in flight before ingress
 back-pressures for lines of that slice.
 
-Two writes to one line, from one port or from several, are ordered by
-their decisions in the slice.
+Writes to one line from one port take effect in acceptance order.
+Between ports the order in which they take effect is free.
 A write that is decided while an earlier write to the same line is in
 flight in that slice always goes coherent.
 This holds also for back-to-back writes decided in consecutive cycles.
@@ -265,9 +265,15 @@ A notice is applied to the filter copy by read-modify-write:
 * An eviction that matches no way subtracts one from the overflow count if
   it is not zero, and counts in NOTICE_ERRORS if it is zero.
 
+A notice waits in its slice's queue while lookups take the SRAM port and
+the queue is at most half full.
+It stays in the decision compare while it waits, so decisions are not
+affected, but an eviction keeps its line coherent until it is applied.
+When the queue is more than half full, notices win the port.
+
 The overflow count is 3 bits and saturates at 7.
 Once at 7 it stays there, and the set goes coherent, until the next core
-reset.
+reset; an unmatched eviction then changes nothing and is no error.
 
 A way with bad parity is never matched, never chosen as free, and is written
 back unchanged by a notice.
@@ -406,9 +412,12 @@ Requests that meet
        the slice (in its conflict table or memory-path tracker) when the later
        one is decided, also when they are decided in consecutive cycles.
    * - Writes to one line from several ports
-     - Their order at egress is free.
+     - Their order at egress, and the order in which they take effect, is
+       free.
        Each is decided in the slice in admission order, and every write
        decided while an earlier one to the line is in flight goes coherent.
+       A memory-path write and a later coherent write to the same line from
+       another port can therefore reach memory in either order.
    * - A notice and a lookup to one set
      - A lookup decided at edge a + V_d or later honours a notice accepted at
        edge a.
