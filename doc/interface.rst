@@ -281,8 +281,10 @@ back unchanged by a notice.
 Notice visibility contract
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A notice accepted at edge a is honoured by every decision registered at
-edge a + V_d or later, with V_d = 4.
+An allocation notice accepted at edge a is honoured by every decision
+registered at edge a + V_d or later, with V_d = 4.
+An eviction takes effect in decisions once it has been written into the
+filter copy; until then a write to its line may still go coherent.
 No memory-path line whose address equals that of an allocation notice
 accepted at edge a leaves egress at edge a + V or later, with V = 8.
 A line starts to leave three edges before its ``egE_valid``.
@@ -396,6 +398,10 @@ An access gets PSLVERR, with PRDATA 0, when its address is not in the map,
 or it is to a core register while the core is in reset or filter
 initialization is not done, or a core reset arrives while it waits.
 APB-side registers answer with one wait state.
+An access that starts within three ``apb_clk`` cycles after ``apb_rst_n``
+rises can take more than one wait state.
+An access to a core register that starts less than three ``apb_clk`` cycles
+before initialization is done may complete normally.
 Core registers answer after the bridge round trip.
 
 Requests that meet
@@ -427,7 +433,8 @@ Requests that meet
    * - Two notices to one set
      - Both are applied, in the order in which they were accepted.
    * - A completion and an allocation of a conflict-table entry
-     - An entry freed by a completion is free from the next cycle.
+     - A completion reaches its slice three edges after it is taken at the
+       pins, and the entry that it frees is free from the next cycle.
        A write decided in the cycle of the completion may still count the
        freed entry as a match, and then goes coherent.
    * - A revoke and a release of one tracker entry

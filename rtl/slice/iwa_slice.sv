@@ -21,12 +21,9 @@ module iwa_slice
   input  logic                      filter_enable,
   input  logic                      parity_inject,
 
-  // admitted headers from the crossbar
+  // admitted headers from the crossbar, without the slice's own address bits
   input  logic                      hdr_valid,
-  // address bits 1:0 select the slice and are not stored
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [ADDR_W-1:0]         hdr_addr,
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [ADDR_W-1:SLICE_W]   hdr_addr,
   input  logic                      hdr_force,
   input  logic [PORT_W-1:0]         hdr_port,
   input  logic [SLOT_W-1:0]         hdr_slot,
@@ -38,9 +35,7 @@ module iwa_slice
   // notices from the update router
   input  logic                      ntc_valid,
   input  logic                      ntc_alloc,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [ADDR_W-1:0]         ntc_addr,
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [ADDR_W-1:SLICE_W]   ntc_addr,
   output logic                      ntc_credit,
 
   // completions, two lanes, already steered to this slice
@@ -126,9 +121,9 @@ module iwa_slice
     hdr_in_force <= hdr_force;
     hdr_in_port <= hdr_port;
     hdr_in_slot <= hdr_slot;
-    hdr_in_line <= hdr_addr[ADDR_W-1:SLICE_W];
+    hdr_in_line <= hdr_addr;
     ntc_in_alloc <= ntc_alloc;
-    ntc_in_line <= ntc_addr[ADDR_W-1:SLICE_W];
+    ntc_in_line <= ntc_addr;
     cpl_in_entry <= cpl_entry;
     rel_in_index <= rel_index;
     rel_in_gen <= rel_gen;

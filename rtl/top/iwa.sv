@@ -82,6 +82,10 @@ module iwa
   // resets
   logic                                   core_reset_sync_n;
   logic                                   core_rst_n;
+  logic                                   registers_rst_n;
+  logic [NUM_PORTS-1:0]                   port_rst_n;
+  logic [NUM_SLICES-1:0]                  slice_rst_n;
+  logic                                   commit_rst_n;
   logic                                   apb_reset_n;
 
   // ingress
@@ -91,7 +95,7 @@ module iwa
   logic [NUM_PORTS-1:0][HDR_W-1:0]        ig_hdr;
   logic [NUM_PORTS-1:0][BEAT_W-1:0]       ig_data;
   logic [NUM_PORTS-1:0][NUM_SLICES-1:0]   queue_target;
-  logic [NUM_PORTS-1:0][ADDR_W-1:0]       queue_addr;
+  logic [NUM_PORTS-1:0][ADDR_W-1:SLICE_W] queue_addr;
   logic [NUM_PORTS-1:0]                   queue_force;
   logic [NUM_PORTS-1:0][SLOT_W-1:0]       queue_slot;
   logic [NUM_PORTS-1:0]                   queue_pop;
@@ -109,7 +113,7 @@ module iwa
 
   // crossbar to the slices
   logic [NUM_SLICES-1:0]                  hdr_valid;
-  logic [NUM_SLICES-1:0][ADDR_W-1:0]      hdr_addr;
+  logic [NUM_SLICES-1:0][ADDR_W-1:SLICE_W] hdr_addr;
   logic [NUM_SLICES-1:0]                  hdr_force;
   logic [NUM_SLICES-1:0][PORT_W-1:0]      hdr_port;
   logic [NUM_SLICES-1:0][SLOT_W-1:0]      hdr_slot;
@@ -119,7 +123,7 @@ module iwa
   // notices, completions and releases
   logic [NUM_SLICES-1:0]                  ntc_valid;
   logic                                   ntc_alloc;
-  logic [ADDR_W-1:0]                      ntc_addr;
+  logic [ADDR_W-1:SLICE_W]                ntc_addr;
   logic [NUM_SLICES-1:0]                  ntc_credit;
   logic [NUM_SLICES-1:0][1:0]             slice_cpl_valid;
   logic [1:0][ENTRY_W-1:0]                cpl_entry;
@@ -181,8 +185,15 @@ module iwa
     .sync_rst_n (core_reset_sync_n)
   );
 
+  // The core reset is registered once for each partition and group of top
+  // logic, so that each copy can be placed by its loads. The copies are equal
+  // and are kept apart in synthesis.
   always_ff @(posedge clk) begin
     core_rst_n <= core_reset_sync_n;
+    registers_rst_n <= core_reset_sync_n;
+    port_rst_n <= {NUM_PORTS{core_reset_sync_n}};
+    slice_rst_n <= {NUM_SLICES{core_reset_sync_n}};
+    commit_rst_n <= core_reset_sync_n;
   end
 
   iwa_reset_sync u_apb_reset_sync (
@@ -205,7 +216,7 @@ module iwa
   for (genvar port = 0; port < NUM_PORTS; port++) begin : g_port
     iwa_ingress u_ingress (
       .clk          (clk),
-      .rst_n        (core_rst_n),
+      .rst_n        (port_rst_n[port]),
       .init_done    (init_done),
       .ig_valid     (ig_valid[port]),
       .ig_ready     (ig_ready[port]),
@@ -282,7 +293,7 @@ module iwa
   // filter slices
   iwa_slice u_slice0 (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (slice_rst_n[0]),
     .scan_en            (scan_en),
     .scan_in            (scan_in[0*SLICE_CHAINS +: SLICE_CHAINS]),
     .scan_out           (scan_out[0*SLICE_CHAINS +: SLICE_CHAINS]),
@@ -326,7 +337,7 @@ module iwa
 
   iwa_slice u_slice1 (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (slice_rst_n[1]),
     .scan_en            (scan_en),
     .scan_in            (scan_in[1*SLICE_CHAINS +: SLICE_CHAINS]),
     .scan_out           (scan_out[1*SLICE_CHAINS +: SLICE_CHAINS]),
@@ -370,7 +381,7 @@ module iwa
 
   iwa_slice u_slice2 (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (slice_rst_n[2]),
     .scan_en            (scan_en),
     .scan_in            (scan_in[2*SLICE_CHAINS +: SLICE_CHAINS]),
     .scan_out           (scan_out[2*SLICE_CHAINS +: SLICE_CHAINS]),
@@ -414,7 +425,7 @@ module iwa
 
   iwa_slice u_slice3 (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (slice_rst_n[3]),
     .scan_en            (scan_en),
     .scan_in            (scan_in[3*SLICE_CHAINS +: SLICE_CHAINS]),
     .scan_out           (scan_out[3*SLICE_CHAINS +: SLICE_CHAINS]),
@@ -459,7 +470,7 @@ module iwa
   // commit unit
   iwa_commit u_commit (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (commit_rst_n),
     .scan_en     (scan_en),
     .scan_in     (scan_in[COMMIT_CHAIN_LSB +: COMMIT_CHAINS]),
     .scan_out    (scan_out[COMMIT_CHAIN_LSB +: COMMIT_CHAINS]),
@@ -500,7 +511,7 @@ module iwa
   // core registers
   iwa_core_registers u_core_registers (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (registers_rst_n),
     .slice_init_done    (slice_init_done),
     .ev_memory          (ev_memory),
     .ev_coherent        (ev_coherent),
@@ -531,7 +542,7 @@ module iwa
     .write_push (request_push),
     .write_data (request_in),
     .read_clk   (clk),
-    .read_rst_n (core_rst_n),
+    .read_rst_n (registers_rst_n),
     .read_flush (request_flush),
     .read_pop   (request_pop),
     .read_valid (request_valid),
@@ -540,7 +551,7 @@ module iwa
 
   iwa_bridge_fifo #(.WIDTH(RESPONSE_W)) u_response_fifo (
     .write_clk  (clk),
-    .write_rst_n(core_rst_n),
+    .write_rst_n(registers_rst_n),
     .write_push (response_push),
     .write_data (response_in),
     .read_clk   (apb_clk),

@@ -33,6 +33,8 @@ module iwa_apb_slave #(
 );
 
   logic        bridge_ready_q;
+  logic [1:0]  hold_q;
+  logic        held;
   logic        waiting_q;
   logic        pready_q;
   logic        pslverr_q;
@@ -67,8 +69,25 @@ module iwa_apb_slave #(
   assign local_access = paddr[11] | (paddr[1:0] != 2'b00);
   assign local_answer = start & local_access;
   assign core_start = start & ~local_access & bridge_ready_q;
-  assign refuse = core_start & ~core_ready;
   assign request_push = core_start & core_ready;
+
+  // refusal
+  // core_ready arrives here up to three cycles after initialization is done,
+  // but the core's ready outputs rise at once. A core access waits that long
+  // for core_ready before it is refused, so that an access made once the ready
+  // outputs are high is answered normally.
+  assign held = core_start & ~core_ready;
+  assign refuse = held & (hold_q == 2'd3);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_q <= '0;
+    end else if (held && !refuse) begin
+      hold_q <= hold_q + 1'b1;
+    end else begin
+      hold_q <= '0;
+    end
+  end
 
   // APB-side registers
   iwa_apb_registers u_registers (
