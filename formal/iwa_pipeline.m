@@ -13,7 +13,7 @@ const
 
   -- contract and bounds, in edges after the notice is taken at the update port
   V_D : 4;
-  REVOKE_BY : 3;
+  REVOKE_BY : 4;
   AGE_MAX : 4;
   LOOKUP_WAIT_MAX : 2;
 
@@ -72,6 +72,7 @@ var
   -- notice path
   upd_ready : boolean;
   upd_reg : notice_t;
+  steer_reg : notice_t;
   router_reg : notice_t;
   queue_count : 0..NOTICE_DEPTH;
   queue : array [queue_t] of notice_t;
@@ -183,7 +184,7 @@ end;
 
 function notices_in_flight() : boolean;
 begin
-  return upd_reg.valid | router_reg.valid | queue_count > 0;
+  return upd_reg.valid | steer_reg.valid | router_reg.valid | queue_count > 0;
 end;
 
 function next_age(l : line_t) : age_t;
@@ -216,6 +217,7 @@ begin
 
   upd_ready := true;
   clear_notice(upd_reg);
+  clear_notice(steer_reg);
   clear_notice(router_reg);
   queue_count := 0;
   undefine queue;
@@ -263,7 +265,7 @@ ruleset header : 0..LINES; notice : 0..LINES; free : 0..3*LINES do
     l : line_t;
     coherent : boolean;
     done : boolean;
-    in_flight : 0..NOTICE_DEPTH+2;
+    in_flight : 0..NOTICE_DEPTH+3;
   begin
     next_ct := ct;
     next_mt := mt;
@@ -479,9 +481,13 @@ ruleset header : 0..LINES; notice : 0..LINES; free : 0..3*LINES do
     if upd_reg.valid then
       in_flight := in_flight + 1;
     end;
+    if steer_reg.valid then
+      in_flight := in_flight + 1;
+    end;
     upd_ready := in_flight < NOTICE_DEPTH;
 
-    router_reg := upd_reg;
+    router_reg := steer_reg;
+    steer_reg := upd_reg;
     upd_reg := next_upd;
     scan := next_scan;
     s1 := next_s1;
