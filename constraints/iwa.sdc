@@ -66,17 +66,25 @@ proc ports_of {direction patterns} {
     get_ports -quiet -filter "direction == $direction" $patterns
 }
 
+# scan chain 15 holds the apb_clk flops, so its ports are timed on apb_clk
+set apb_chain 15
+set core_scan {scan_en}
+for {set chain 0} {$chain < $apb_chain} {incr chain} {
+    lappend core_scan "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+set apb_scan [list "scan_in\[$apb_chain\]" "scan_out\[$apb_chain\]"]
+
 if {$mode eq "func"} {
-    set budgets {ig* 600 eg* 450 {upd_* cpl_*} 550 {scan_in* scan_out* scan_en} 445}
+    set budgets [list ig* 600 eg* 450 {upd_* cpl_*} 550 $core_scan 445]
 } else {
-    set budgets {{ig* eg* upd_* cpl_* scan_in* scan_out* scan_en} 4000}
+    set budgets [list [concat {ig* eg* upd_* cpl_*} $core_scan] 4000]
 }
 foreach {patterns delay} $budgets {
     port_budget $core [ports_of input $patterns] [ports_of output $patterns] $delay
 }
 
 # apb
-port_budget $apb [ports_of input apb_p*] [ports_of output apb_p*] 4000
+port_budget $apb [ports_of input [concat apb_p* $apb_scan]] [ports_of output [concat apb_p* $apb_scan]] 4000
 
 # clock-domain crossings
 # The APB bridge passes Gray-coded pointers and held words between the two

@@ -20,7 +20,16 @@ export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins_commit.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_commit.tcl
 
 # placement
-export PLACE_DENSITY = 0.60
+# At 0.60 the placer filled the middle channel to the target and left the
+# bands above and below the register files at a third, and global routing
+# overflowed on M6 beside the inner columns.
+export PLACE_DENSITY = 0.52
 
 # routing
 export MAX_ROUTING_LAYER = M6
+# Ports 0 to 2 cross the west pair of columns, and every port's read data
+# the east pair, on M6, the only free layer over the register files. With
+# 25% off, global routing overflowed by one or two tracks at the faces of
+# the inner columns while tracks stood free. M6 carries no cell pins here,
+# so it is derated less.
+export LAYER_ADJUSTMENTS = M6 0.10

@@ -58,6 +58,44 @@ proc place_edge {edge layers names from to} {
   }
 }
 
+# As place_edge, but each pin takes the first layer of the list that is free
+# at its offset. A blocked band is {layer start pitch width} in um along the
+# edge, repeated at the pitch.
+proc place_edge_clear {edge layers names from to blocked} {
+  set count [llength $names]
+  lassign [die_box] x0 y0 x1 y1
+  set step [expr {($to - $from) / double($count)}]
+  set i 0
+  foreach name $names {
+    set offset [expr {$from + ($i + 0.5) * $step}]
+    set chosen ""
+    foreach layer $layers {
+      set free 1
+      foreach band $blocked {
+        lassign $band band_layer start pitch width
+        if {$band_layer eq $layer && fmod($offset - $start + 100 * $pitch, $pitch) < $width} {
+          set free 0
+        }
+      }
+      if {$free} {
+        set chosen $layer
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      utl::error FLW 903 "no free layer for $name at $offset um on the $edge edge"
+    }
+    switch $edge {
+      north {set location [list $offset $y1]}
+      south {set location [list $offset $y0]}
+      west  {set location [list $x0 $offset]}
+      east  {set location [list $x1 $offset]}
+    }
+    place_pin -pin_name $name -layer $chosen -location $location -force_to_die_boundary
+    incr i
+  }
+}
+
 # fail on any port that no edge list took
 proc check_all_pins_placed {} {
   set missing {}
@@ -71,14 +109,12 @@ proc check_all_pins_placed {} {
   }
 }
 
-# fixed macro at a lower-left corner in um, snapped to the manufacturing grid
-proc place_fixed {inst x y orient} {
-  set grid [[ord::get_db_tech] getManufacturingGrid]
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set xd [expr {int(round($x * $dbu / $grid)) * $grid}]
-  set yd [expr {int(round($y * $dbu / $grid)) * $grid}]
-  $inst setOrient $orient
-  $inst setLocation $xd $yd
+# Fixed macro near a lower-left corner in um. place_macro moves it by up to
+# a track so that its pins lie on the routing tracks; pins off the tracks
+# have no access point, and global routing stops on them.
+proc place_fixed {inst x y orient {exact 0}} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient \
+    {*}[expr {$exact ? "-exact" : ""}]
   $inst setPlacementStatus FIRM
 }
 

@@ -7,11 +7,14 @@ if {[llength $rams] != 2} {
   utl::error FLW 910 "expected two fakeram_256x128, found [llength $rams]"
 }
 lassign [die_box] x0 y0 x1 y1
+# The two stand 0.5 um apart: abutted, the lowest pin of the upper one was
+# hemmed in by the obstruction of the lower one, and kept a spacing fault.
 set height [microns [[[lindex $rams 0] getMaster] getHeight]]
-set bottom [expr {($y1 - 2 * $height) / 2.0}]
+set pitch [expr {$height + 0.5}]
+set bottom [expr {($y1 - 2 * $pitch) / 2.0}]
 set i 0
 foreach ram $rams {
-  place_fixed $ram $x0 [expr {$bottom + $i * $height}] MY
+  place_fixed $ram $x0 [expr {$bottom + $i * $pitch}] MY
   incr i
 }
 
@@ -23,5 +26,5 @@ set reserve 4.0
 set reserve_from [expr {$width + $::env(MACRO_ROWS_HALO_X)}]
 set blockage [odb::dbBlockage_create [ord::get_db_block] \
   [dbu $reserve_from] [dbu $bottom] \
-  [dbu [expr {$reserve_from + $reserve}]] [dbu [expr {$bottom + 2 * $height}]]]
+  [dbu [expr {$reserve_from + $reserve}]] [dbu [expr {$bottom + 2 * $pitch}]]]
 $blockage setSoft

@@ -17,7 +17,13 @@ set core_high [expr {$y1 - 1.08}]
 # Port 3 comes straight down from the north channel; ports 0 to 2 arrive
 # from the west over the slices, port 0 northmost.
 place_edge north {M5} [port_lane 3] [expr {$x1 - 70.0}] [expr {$x1 - 2.0}]
-place_edge west {M4} [concat [port_lane 0] [port_lane 1] [port_lane 2]] $core_high $core_low
+
+# The top brings ports 0 to 2 over the slices on M6, so the west pins are on
+# M6 too and need no via stacks in the channel. The M6 straps reach the die
+# edge, so pins in their bands, with 0.1 um to spare, drop to M4.
+set strap_band [list M6 [expr {$core_low + 4.32 - 0.144 - 0.1}] 8.64 [expr {2 * 0.288 + 0.096 + 0.2}]]
+place_edge_clear west {M6 M4} [concat [port_lane 0] [port_lane 1] [port_lane 2]] $core_high $core_low \
+  [list $strap_band]
 
 # decisions, revokes and releases from and to the slices, with clock, reset and scan
 place_edge south {M5} [concat \

@@ -201,6 +201,13 @@ foreach clock $clocks {
     $scan_out disconnect
     $scan_out connect $previous
     remove_dangling $out_net
+
+    # The input had no load when the ports were buffered, so its buffer
+    # comes here; sign-off wants one at every port that switches. Later
+    # repair took it out again at the top, hence dont_touch.
+    set buffer [insert_buffer -buffer_cell $::env(SCAN_PORT_BUFFER) -net [[$scan_in getNet] getName] \
+      -buffer_name scan_in_buffer_$index -net_name scan_in_buffered_$index]
+    set_dont_touch $buffer
     utl::info FLW 934 "chain $index on $clock: [llength $order] flops"
   }
 }

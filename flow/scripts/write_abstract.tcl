@@ -14,21 +14,18 @@ set source [open $::env(RESULTS_DIR)/$stage.sdc]
 set lines [split [read $source] "\n"]
 close $source
 set sdc [open $::env(RESULTS_DIR)/views_$stage.sdc w]
-puts $sdc [join [lsearch -all -inline -not $lines "*set_driving_cell*"] "\n"]
+set lines [lsearch -all -inline -not $lines "*set_driving_cell*"]
+# the flow's own relaxation of scan enable stays out of the views
+set lines [lsearch -all -inline -not $lines "set_false_path*scan_en*"]
+puts $sdc [join $lines "\n"]
 close $sdc
 load_design $stage.odb views_$stage.sdc
 
-if {[string index $stage 0] >= 4} {
-  set_propagated_clock [all_clocks]
-}
-estimate_parasitics -placement
-
 set out $::env(ABSTRACT_DIR)
 file mkdir $out
-write_timing_model -scene $corner -library_name $::env(DESIGN_NAME)_$corner \
-  $out/$::env(DESIGN_NAME)_$corner.lib
 
-# exact shapes, so that the top keeps the free tracks over the block
+# Exact shapes, so that the top keeps the free tracks over the block. The
+# LEF is written ahead of extraction, which drops the router's patches.
 if {$corner eq "slow"} {
   set lef $out/$::env(DESIGN_NAME).lef
   if {[info exists ::env(ABSTRACT_LEF_TCL)]} {
@@ -37,3 +34,18 @@ if {$corner eq "slow"} {
     write_abstract_lef -bloat_factor 0 $lef
   }
 }
+
+if {[string index $stage 0] >= 4} {
+  set_propagated_clock [all_clocks]
+}
+if {[string match 6_* $stage]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/views_$stage.spef
+  read_spef $::env(RESULTS_DIR)/views_$stage.spef
+} else {
+  estimate_parasitics -placement
+}
+
+write_timing_model -scene $corner -library_name $::env(DESIGN_NAME)_$corner \
+  $out/$::env(DESIGN_NAME)_$corner.lib
