@@ -10,12 +10,13 @@ FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
 SYNTH_BUILD ?= $(PROJECT_DIR)/build/synth
 FLOW_LEVELS = iwa_slice iwa_commit iwa
 PARTITIONS = iwa_slice iwa_commit
-ABSTRACT_STAGE ?= 3_place
+ABSTRACT_STAGE ?= 6_final
 
 flow_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 flow_logs = $(FLOW_BUILD)/$(1)/logs/asap7/$(1)/base
 flow_tag = $(if $(filter iwa,$(1)),top,$(patsubst iwa_%,%,$(1)))
 flow_sdc = $(or $(FLOW_SDC_$(1)),$(PROJECT_DIR)/constraints/$(1).sdc)
+layout_inputs = $(FLOW_BUILD)/$(1)/placed.def $(call flow_results,$(1))/cts_inputs.stamp
 
 # laypnr takes OpenROAD's command line. The netlist and SDC are copied into
 # place and passed with -o, so that the flow runs no synthesis of its own.
@@ -29,6 +30,18 @@ orfs = cd $(FLOW_BUILD)/$(1) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Mak
 
 flow_script = $(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT_DIR)/$(2) RUN_LOG_NAME_STEM=$(basename $(notdir $(2)))
 
+# laypnr's own settings for the later stages. Its tree builder spends skew on
+# timing unless -max_skew bounds it (ps). Left to pick its cells, it built the
+# top's tree of RVT buffers, and the top's registers came 660 ps after the
+# clock pin, against 600 allowed. SLVT buffers took that to 545 ps. Its repair
+# also buffers nets against crosstalk, which no limit of this project asks
+# for, and which crowded a top with buffers elsewhere: noise_cures is off.
+CLOCK_BUFFERS = $(foreach size,x4 x8 x12f x16f x24,BUF$(size)_ASAP7_75t_SL)
+CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -max_skew 30 -buf_list {$(CLOCK_BUFFERS)}
+PNR_AIM_PARTS ?= -noise_cures 0
+CLOCK_BALANCE_TCL ?= $(PROJECT_DIR)/tools/clock_balance.tcl
+export CTS_ARGS PNR_AIM_PARTS CLOCK_BALANCE_TCL
+
 # The SRAM views are typical only, and one library cannot serve two corners
 # in a session: the fast corner reads a renamed copy.
 MACRO_VIEWS = $(FLOW_BUILD)/views/fakeram_256x128_fast.lib $(FLOW_BUILD)/views/fakeregfile_64x64_fast.lib
@@ -38,7 +51,8 @@ $(FLOW_BUILD)/views/%_fast.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
 	sed -e 's/^library *( *\([A-Za-z0-9_]*\) *)/library(\1_fast)/' $< > $@
 
 .PHONY: $(foreach l,$(FLOW_LEVELS),netlist-$(l) floorplan-$(l) place-$(l) global-place-$(l) congestion-$(l) reports-$(l) \
-	picture-$(l) check-floorplan-$(l))
+	picture-$(l) check-floorplan-$(l) cts-$(l) global-route-$(l) route-$(l) final-$(l) routed-picture-$(l) \
+	check-routed-$(l))
 .PHONY: $(foreach l,$(PARTITIONS),abstract-$(l))
 
 define level_rules
@@ -53,7 +67,7 @@ netlist-$(1): $(call flow_results,$(1))/1_2_yosys.v $(MACRO_VIEWS)
 
 # a change to the layout scripts or settings restarts the level at the floorplan
 $(call flow_results,$(1))/flow_inputs.stamp: $(PROJECT_DIR)/flow/common.mk $(PROJECT_DIR)/flow/$(1)/config.mk \
-		$(wildcard $(addprefix $(PROJECT_DIR)/flow/scripts,/floorplan_util.tcl /scan_*.tcl /*_$(call flow_tag,$(1)).tcl)) \
+		$(wildcard $(addprefix $(PROJECT_DIR)/flow/scripts,/floorplan_util.tcl /fastroute.tcl /scan_*.tcl /*_$(call flow_tag,$(1)).tcl)) \
 		$(call flow_results,$(1))/1_2_yosys.v
 	rm -f $(call flow_results,$(1))/2_* $(call flow_results,$(1))/3_*
 	touch $$@
@@ -98,17 +112,65 @@ $(FLOW_BUILD)/$(1)/flow_settings.txt: $(PROJECT_DIR)/flow/common.mk $(PROJECT_DI
 check-floorplan-$(1): $(FLOW_BUILD)/$(1)/placed.def $(FLOW_BUILD)/$(1)/flow_settings.txt
 	python3 $(PROJECT_DIR)/scripts/check_floorplan.py $(PROJECT_DIR)/flow/$(1)/floorplan.toml \
 		$(FLOW_BUILD)/$(1)/flow_settings.txt $$<
+
+# a change to the tree, repair or routing scripts restarts the level at the tree
+$(call flow_results,$(1))/cts_inputs.stamp: $(PROJECT_DIR)/tools/flow.mk $(PROJECT_DIR)/tools/clock_balance.tcl \
+		$(addprefix $(PROJECT_DIR)/flow/scripts/,cts_macro_clocks.tcl cts_repair.tcl set_rc.tcl grt_repair.tcl) \
+		$(call flow_results,$(1))/flow_inputs.stamp
+	rm -f $(call flow_results,$(1))/4_* $(call flow_results,$(1))/5_* $(call flow_results,$(1))/6_*
+	touch $$@
+
+cts-$(1): $(call layout_inputs,$(1))
+	$(call orfs,$(1)) cts
+	$(call flow_script,$(1),flow/scripts/report_stage.tcl) FLOW_REPORTS=$(FLOW_BUILD)/$(1)/reports \
+		REPORT_STAGE=4_cts REPORT_NAME=cts
+
+# judged here before detailed routing: overflow in the log, timing on the global routes
+global-route-$(1): $(call layout_inputs,$(1))
+	$(call orfs,$(1)) grt
+	$(call flow_script,$(1),flow/scripts/report_stage.tcl) FLOW_REPORTS=$(FLOW_BUILD)/$(1)/reports \
+		REPORT_STAGE=5_1_grt REPORT_NAME=grt
+	grep -h "GRT-9038\|^Total  " $(call flow_logs,$(1))/5_1_grt.log | tail -2
+
+route-$(1): $(call layout_inputs,$(1))
+	$(call orfs,$(1)) route
+
+# final.def, final.gds and final.v are what sign-off reads
+final-$(1): $(call layout_inputs,$(1))
+	$(call orfs,$(1)) finish
+	$(call flow_script,$(1),flow/scripts/report_stage.tcl) FLOW_REPORTS=$(FLOW_BUILD)/$(1)/reports \
+		REPORT_STAGE=6_final REPORT_NAME=final
+	cp $(call flow_results,$(1))/6_final.def $(FLOW_BUILD)/$(1)/final.def
+	cp $(call flow_results,$(1))/6_final.gds $(FLOW_BUILD)/$(1)/final.gds
+	cp $(call flow_results,$(1))/6_final.v $(FLOW_BUILD)/$(1)/final.v
+
+# a level that was never finished is finished first
+$(FLOW_BUILD)/$(1)/final.def:
+	$(MAKE) --no-print-directory final-$(1)
+
+routed-picture-$(1): $(FLOW_BUILD)/$(1)/final.def
+	$(call flow_script,$(1),scripts/layout_picture.tcl) OPENROAD_EXE=$(OPENROAD_VIEWER) QT_QPA_PLATFORM=offscreen \
+		PICTURE_DEF=$$< PICTURE_PNG=$(FLOW_BUILD)/$(1)/routed.png PICTURE_RESOLUTION=0.1
+	convert $(FLOW_BUILD)/$(1)/routed.png -resize 1200x1000 $(PROJECT_DIR)/doc/images/$(1)_routed.png
+
+check-routed-$(1): $(FLOW_BUILD)/$(1)/final.def $(FLOW_BUILD)/$(1)/flow_settings.txt
+	python3 $(PROJECT_DIR)/scripts/check_floorplan.py $(PROJECT_DIR)/flow/$(1)/floorplan.toml \
+		$(FLOW_BUILD)/$(1)/flow_settings.txt $$<
 endef
 $(foreach l,$(FLOW_LEVELS),$(eval $(call level_rules,$(l))))
 
-# partition views for the top, one corner a session
+# partition views for the top, one corner a session, from the routed block
 define abstract_rules
 $(FLOW_BUILD)/$(1)/abstract/$(1).lef: $(call flow_results,$(1))/$(ABSTRACT_STAGE).odb
 	$(call flow_script,$(1),flow/scripts/write_abstract.tcl) CORNERS=slow \
 		ABSTRACT_STAGE=$(ABSTRACT_STAGE) ABSTRACT_DIR=$(FLOW_BUILD)/$(1)/abstract \
 		ABSTRACT_LEF_TCL=$(PROJECT_DIR)/tools/abstract_lef.tcl
-	$(call flow_script,$(1),flow/scripts/write_abstract.tcl) CORNERS=fast \
-		ABSTRACT_STAGE=$(ABSTRACT_STAGE) ABSTRACT_DIR=$(FLOW_BUILD)/$(1)/abstract
+	$(foreach corner,typical fast,$(call flow_script,$(1),flow/scripts/write_abstract.tcl) CORNERS=$(corner) \
+		ABSTRACT_STAGE=$(ABSTRACT_STAGE) ABSTRACT_DIR=$(FLOW_BUILD)/$(1)/abstract &&) true
+
+# a partition that was never finished is finished first
+$(call flow_results,$(1))/$(ABSTRACT_STAGE).odb:
+	$(MAKE) --no-print-directory final-$(1)
 
 abstract-$(1): $(FLOW_BUILD)/$(1)/abstract/$(1).lef
 endef

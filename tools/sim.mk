@@ -1,0 +1,55 @@
+# testbench in Verilator (as sign-off runs it) and in poppy
+
+TEST ?= workload
+SEED ?= 1
+PERIOD_NS ?= 1.111
+BENCH_DIR ?= build/tb
+BENCH_JOBS ?= 2
+BENCH_TESTS ?= workload filter_off core_reset apb_reset ct_pool sram_port notice_order stale_memory overflow_parity errors_regs same_line
+
+BENCH_RTL ?= rtl/iwa_pkg.sv $(filter-out rtl/iwa_pkg.sv,$(sort $(wildcard rtl/*/*.sv)))
+BENCH_SRC := $(shell cat tb/iwa_tb.f)
+FLOW_HOME ?= /opt/orfs/flow
+BENCH_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+BENCH_BIN := $(BENCH_DIR)/verilator/iwa_tb
+
+.PHONY: bench-verilator bench-sim bench-all bench-sim-all
+
+$(BENCH_DIR)/files.f: tb/iwa_tb.f $(BENCH_RTL)
+	@mkdir -p $(BENCH_DIR)
+	printf '%s\n' $(BENCH_RTL) $(BENCH_SRC) > $@
+	printf -- '-v %s\n' $(BENCH_CELLS) >> $@
+
+$(BENCH_BIN): $(BENCH_DIR)/files.f $(BENCH_SRC)
+	verilator --binary --timing -j $(BENCH_JOBS) --top-module iwa_tb --timescale 1ns/1ps -Wno-fatal \
+	  -Mdir $(BENCH_DIR)/verilator -o iwa_tb -f $(BENCH_DIR)/files.f > $(BENCH_DIR)/verilator_build.log 2>&1 \
+	  || (tail -40 $(BENCH_DIR)/verilator_build.log; exit 1)
+
+# one run: make bench-verilator TEST=ct_pool
+bench-verilator: $(BENCH_BIN)
+	$(BENCH_BIN) +test=$(TEST) +seed=$(SEED) +period_ns=$(PERIOD_NS)
+
+bench-sim: $(BENCH_DIR)/files.f
+	poppy sim -f $(BENCH_DIR)/files.f --top iwa_tb --timescale 1ns/1ps --threads 1 --build-threads $(BENCH_JOBS) \
+	  --cache $(BENCH_DIR)/poppy +test=$(TEST) +seed=$(SEED) +period_ns=$(PERIOD_NS)
+
+# every run of the list, with its time, logs in $(BENCH_DIR)/logs
+bench-all: $(BENCH_BIN)
+	@mkdir -p $(BENCH_DIR)/logs; failed=0; \
+	for t in $(BENCH_TESTS); do \
+	  start=$$(date +%s.%N); \
+	  $(BENCH_BIN) +test=$$t +seed=$(SEED) +period_ns=$(PERIOD_NS) > $(BENCH_DIR)/logs/$$t.log 2>&1; \
+	  rc=$$?; end=$$(date +%s.%N); \
+	  if [ $$rc -eq 0 ] && grep -q '^BENCH PASS' $(BENCH_DIR)/logs/$$t.log && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/logs/$$t.log; \
+	  then verdict=pass; else verdict=FAIL; failed=1; fi; \
+	  printf '%-16s %s %6.2f s\n' $$t $$verdict $$(echo "$$end - $$start" | bc); \
+	done; exit $$failed
+
+bench-sim-all: $(BENCH_DIR)/files.f
+	@mkdir -p $(BENCH_DIR)/logs; failed=0; \
+	for t in $(BENCH_TESTS); do \
+	  poppy sim -f $(BENCH_DIR)/files.f --top iwa_tb --timescale 1ns/1ps --threads 1 --build-threads $(BENCH_JOBS) \
+	    --cache $(BENCH_DIR)/poppy +test=$$t +seed=$(SEED) +period_ns=$(PERIOD_NS) > $(BENCH_DIR)/logs/$$t.sim.log 2>&1 \
+	    && grep -q '^BENCH PASS' $(BENCH_DIR)/logs/$$t.sim.log && verdict=pass || { verdict=FAIL; failed=1; }; \
+	  printf '%-16s %s\n' $$t $$verdict; \
+	done; exit $$failed
