@@ -1,0 +1,2 @@
+tb/iwa_tb_pkg.sv
+tb/iwa_tb.sv

@@ -1,0 +1,2482 @@
+`timescale 1ns/1ps
+
+module iwa_tb;
+  import iwa_pkg::*;
+  import iwa_tb_pkg::*;
+
+  // clocks and resets
+  logic clk = 1'b0;
+  logic apb_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic apb_rst_n = 1'b0;
+  real clk_period_ns = 1.111;
+  real clk_high_ns;
+  real clk_low_ns;
+  localparam real APB_HALF_NS = 5.0;
+  localparam real APB_PHASE_NS = 3.217;
+  localparam real APB_SAMPLE_NS = 2.0;
+
+  // block pins
+  logic [NUM_PORTS-1:0] ig_valid;
+  wire  [NUM_PORTS-1:0] ig_ready;
+  logic [NUM_PORTS-1:0] ig_last;
+  logic [HDR_W-1:0] ig_hdr [NUM_PORTS];
+  logic [BEAT_W-1:0] ig_data [NUM_PORTS];
+  wire  [NUM_EGRESS-1:0] eg_valid;
+  wire  [EG_HDR_W-1:0] eg_hdr [NUM_EGRESS];
+  wire  [LINE_W-1:0] eg_data [NUM_EGRESS];
+  logic [NUM_EGRESS-1:0] eg_credit;
+  logic upd_valid;
+  wire  upd_ready;
+  logic upd_alloc;
+  logic [ADDR_W-1:0] upd_addr;
+  logic [1:0] cpl_valid;
+  logic [2*TRK_W-1:0] cpl_id;
+  logic [11:0] apb_paddr;
+  logic apb_psel;
+  logic apb_penable;
+  logic apb_pwrite;
+  logic [31:0] apb_pwdata;
+  wire  [31:0] apb_prdata;
+  wire  apb_pready;
+  wire  apb_pslverr;
+  logic scan_en;
+  logic [TOP_CHAINS-1:0] scan_in;
+  wire  [TOP_CHAINS-1:0] scan_out;
+
+  iwa dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .apb_clk     (apb_clk),
+    .apb_rst_n   (apb_rst_n),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out),
+    .ig0_valid   (ig_valid[0]),
+    .ig0_ready   (ig_ready[0]),
+    .ig0_last    (ig_last[0]),
+    .ig0_hdr     (ig_hdr[0]),
+    .ig0_data    (ig_data[0]),
+    .ig1_valid   (ig_valid[1]),
+    .ig1_ready   (ig_ready[1]),
+    .ig1_last    (ig_last[1]),
+    .ig1_hdr     (ig_hdr[1]),
+    .ig1_data    (ig_data[1]),
+    .ig2_valid   (ig_valid[2]),
+    .ig2_ready   (ig_ready[2]),
+    .ig2_last    (ig_last[2]),
+    .ig2_hdr     (ig_hdr[2]),
+    .ig2_data    (ig_data[2]),
+    .ig3_valid   (ig_valid[3]),
+    .ig3_ready   (ig_ready[3]),
+    .ig3_last    (ig_last[3]),
+    .ig3_hdr     (ig_hdr[3]),
+    .ig3_data    (ig_data[3]),
+    .eg0_valid   (eg_valid[0]),
+    .eg0_hdr     (eg_hdr[0]),
+    .eg0_data    (eg_data[0]),
+    .eg0_credit  (eg_credit[0]),
+    .eg1_valid   (eg_valid[1]),
+    .eg1_hdr     (eg_hdr[1]),
+    .eg1_data    (eg_data[1]),
+    .eg1_credit  (eg_credit[1]),
+    .upd_valid   (upd_valid),
+    .upd_ready   (upd_ready),
+    .upd_alloc   (upd_alloc),
+    .upd_addr    (upd_addr),
+    .cpl_valid   (cpl_valid),
+    .cpl_id      (cpl_id),
+    .apb_paddr   (apb_paddr),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr)
+  );
+
+  // run control
+  string test_name = "workload";
+  int seed = 1;
+  longint max_cycles = 60000;
+  longint cycle = 0;
+  longint now_edge = 0;
+  int fail_count = 0;
+  bit checks_on = 1'b0;
+  bit apb_checks_on = 1'b0;
+  bit stall_ok = 1'b0;
+  bit junk_idle = 1'b1;
+  bit trace_rule = 1'b0;
+  bit x_all = 1'b0;
+  longint last_progress = 0;
+
+  // core reset state
+  bit core_reset_req = 1'b1;
+  longint reset_fall_edge = 0;
+  longint reset_rise_edge = 0;
+  int epoch = 0;
+  int judge_from = 0;
+
+  // random numbers, own generator so that every simulator draws the same stimulus
+  logic [63:0] rng_state = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic logic [31:0] rand32();
+    rng_state = rng_state ^ (rng_state << 13);
+    rng_state = rng_state ^ (rng_state >> 7);
+    rng_state = rng_state ^ (rng_state << 17);
+    return rng_state[63:32] ^ rng_state[31:0];
+  endfunction
+
+  function automatic int rand_range(int lo, int hi);
+    if (hi <= lo) return lo;
+    return lo + int'(rand32() % 32'(hi - lo + 1));
+  endfunction
+
+  function automatic logic [255:0] rand256();
+    logic [255:0] value;
+    for (int k = 0; k < 8; k++) value[k*32 +: 32] = rand32();
+    return value;
+  endfunction
+
+  // ingress drivers
+  localparam int IG_IDLE = 0;
+  localparam int IG_BEFORE = 1;
+  localparam int IG_FIRST = 2;
+  localparam int IG_BETWEEN = 3;
+  localparam int IG_SECOND = 4;
+
+  ingress_item_t ig_queue [NUM_PORTS][$];
+  ingress_item_t ig_cur [NUM_PORTS];
+  int ig_state [NUM_PORTS];
+  int ig_wait [NUM_PORTS];
+  int ig_rec [NUM_PORTS];
+  bit ig_orphan [NUM_PORTS];
+
+  // scoreboard
+  write_rec_t writes [$];
+  int port_fifo [NUM_PORTS][$];
+  int line_index [longint][$];
+  longint accept_times [NUM_PORTS][$];
+  int lines_in [NUM_PORTS];
+  int id_holder [256];
+  longint id_free_edge [256];
+  int held_count [NUM_SLICES];
+  int held_max [NUM_SLICES];
+  longint latency_max [NUM_SLICES];
+
+  // egress receivers
+  int eg_credits [NUM_EGRESS];
+  longint credit_due [NUM_EGRESS][$];
+  bit credit_hold [NUM_EGRESS];
+  int credit_extra [NUM_EGRESS];
+  int credit_lat_min = 1;
+  int credit_lat_max = 8;
+  int eg_lines [NUM_EGRESS];
+
+  // home agent: completions
+  completion_t cpl_pending [$];
+  bit [NUM_SLICES-1:0] cpl_hold = '0;
+  int cpl_release [NUM_SLICES];
+  int cpl_lat_min = 1;
+  int cpl_lat_max = 32;
+  int cpl_both_lanes = 0;
+  bit hold_line [longint];
+  bit held_rec [int];
+
+  // home agent: notices
+  localparam int NT_IDLE = 0;
+  localparam int NT_WAIT = 1;
+  localparam int NT_SHOW = 2;
+
+  notice_item_t notice_q [$];
+  notice_item_t nt_cur;
+  int nt_state = NT_IDLE;
+  int nt_wait = 0;
+  notice_log_t notice_log [$];
+  longint alloc_times [longint][$];
+  longint set_evict_times [int][$];
+  longint slice_notice_times [NUM_SLICES][$];
+
+  // filter copy
+  logic [TAG_W-1:0] fm_tag [NUM_SLICES][SETS][WAYS];
+  bit fm_valid [NUM_SLICES][SETS][WAYS];
+  bit fm_bad [NUM_SLICES][SETS][WAYS];
+  int fm_ovf [NUM_SLICES][SETS];
+  filter_snap_t snaps [int][$];
+
+  // registers
+  logic [31:0] control_value = '0;
+  logic [31:0] scratch_value = '0;
+  control_window_t enable_win [NUM_SLICES][$];
+  control_window_t inject_win [NUM_SLICES][$];
+
+  // expected counters since the last core reset
+  longint exp_mem = 0;
+  longint exp_coh = 0;
+  longint exp_overflow = 0;
+  longint exp_notice_err = 0;
+  longint exp_ingress_err = 0;
+  longint exp_cpl_err = 0;
+  longint parity_low = 0;
+  longint parity_high = 0;
+
+  // run totals
+  int total_accepted = 0;
+  int total_lines = 0;
+  int total_revoked = 0;
+  int verdicts [3];
+
+  // failures and the end of a run
+  function automatic void info(string msg);
+    $display("[%0d] %s", cycle, msg);
+  endfunction
+
+  function automatic void end_run();
+    $display("summary: %0d writes accepted, %0d lines left, %0d revoked", total_accepted, total_lines, total_revoked);
+    $display("summary: rule gave coherent %0d, memory %0d, either %0d", verdicts[CLASS_COHERENT], verdicts[CLASS_MEMORY], verdicts[CLASS_EITHER]);
+    if (fail_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d checks failed in test %s", fail_count, test_name);
+      $error("%0d checks failed", fail_count);
+    end
+    $finish;
+  endfunction
+
+  function automatic void fail(string msg);
+    fail_count++;
+    $display("BENCH FAIL [%0d] %s", now_edge, msg);
+    if (fail_count >= FAIL_LIMIT) end_run();
+  endfunction
+
+  // reset windows
+  function automatic bit reset_acted();
+    return !rst_n && now_edge >= reset_fall_edge + RESET_ACT;
+  endfunction
+
+  function automatic bit in_init();
+    return rst_n && now_edge < reset_rise_edge + INIT_CYCLES;
+  endfunction
+
+  // filter model
+  function automatic filter_snap_t snap_of(int slice, int set, longint t);
+    filter_snap_t s;
+    s.t = t;
+    s.ovf = fm_ovf[slice][set];
+    for (int w = 0; w < WAYS; w++) begin
+      s.tags[w*TAG_W +: TAG_W] = fm_tag[slice][set][w];
+      s.valid[w] = fm_valid[slice][set][w];
+      s.bad[w] = fm_bad[slice][set][w];
+    end
+    return s;
+  endfunction
+
+  function automatic void filter_clear();
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      for (int x = 0; x < SETS; x++) begin
+        fm_ovf[s][x] = 0;
+        for (int w = 0; w < WAYS; w++) begin
+          fm_tag[s][x][w] = '0;
+          fm_valid[s][x][w] = 1'b0;
+          fm_bad[s][x][w] = 1'b0;
+        end
+      end
+    end
+    snaps.delete();
+  endfunction
+
+  function automatic bit inject_at(int slice, longint t);
+    bit value = 1'b0;
+    for (int k = 0; k < inject_win[slice].size(); k++) begin
+      if (t >= inject_win[slice][k].t_from - INJECT_GUARD && t <= inject_win[slice][k].t_to)
+        fail($sformatf("bench: a notice to slice %0d was taken while parity_inject was changing", slice));
+      if (inject_win[slice][k].t_to < t) value = inject_win[slice][k].new_value;
+    end
+    return value;
+  endfunction
+
+  function automatic void filter_apply(bit alloc, logic [39:0] addr, longint t);
+    int s = slice_of(addr);
+    int x = set_of(addr);
+    logic [TAG_W-1:0] tag = tag_of(addr);
+    bit inject = inject_at(s, t);
+    int match = -1;
+    int free = -1;
+    bit had_bad = 1'b0;
+    for (int w = 0; w < WAYS; w++) begin
+      if (fm_bad[s][x][w]) had_bad = 1'b1;
+      if (match < 0 && fm_valid[s][x][w] && !fm_bad[s][x][w] && fm_tag[s][x][w] == tag) match = w;
+      if (free < 0 && !fm_valid[s][x][w] && !fm_bad[s][x][w]) free = w;
+    end
+    if (had_bad) parity_high++;
+    if (alloc) begin
+      if (match >= 0) begin
+        exp_notice_err++;
+      end else if (free >= 0) begin
+        fm_tag[s][x][free] = tag;
+        fm_valid[s][x][free] = 1'b1;
+        fm_bad[s][x][free] = inject;
+      end else begin
+        exp_overflow++;
+        if (fm_ovf[s][x] < OVF_MAX) fm_ovf[s][x]++;
+      end
+    end else begin
+      if (match >= 0) begin
+        fm_tag[s][x][match] = '0;
+        fm_valid[s][x][match] = 1'b0;
+        fm_bad[s][x][match] = inject;
+      end else if (fm_ovf[s][x] == 0) begin
+        exp_notice_err++;
+      end else if (fm_ovf[s][x] < OVF_MAX) begin
+        fm_ovf[s][x]--;
+      end
+    end
+    snaps[s*SETS + x].push_back(snap_of(s, x, t));
+  endfunction
+
+  function automatic bit snap_coherent(filter_snap_t s, logic [TAG_W-1:0] tag);
+    if (s.ovf != 0 || s.bad != '0) return 1'b1;
+    for (int w = 0; w < WAYS; w++) begin
+      if (s.valid[w] && !s.bad[w] && s.tags[w*TAG_W +: TAG_W] == tag) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // filter states a decision can see
+  function automatic void filter_range(logic [39:0] addr, longint lo, longint hi,
+                                       output bit can_coh, output bit can_mem,
+                                       output bit bad_all, output bit bad_any);
+    int key = slice_of(addr) * SETS + set_of(addr);
+    logic [TAG_W-1:0] tag = tag_of(addr);
+    filter_snap_t base;
+    int first = -1;
+    bit c;
+    base.t = -1;
+    base.tags = '0;
+    base.valid = '0;
+    base.bad = '0;
+    base.ovf = 0;
+    can_coh = 1'b0;
+    can_mem = 1'b0;
+    bad_all = 1'b1;
+    bad_any = 1'b0;
+    if (snaps.exists(key)) begin
+      for (int k = 0; k < snaps[key].size(); k++) begin
+        if (snaps[key][k].t <= lo - VIS_DECISION) first = k;
+      end
+      if (first >= 0) base = snaps[key][first];
+    end
+    c = snap_coherent(base, tag);
+    if (c) can_coh = 1'b1; else can_mem = 1'b1;
+    if (base.bad != '0) bad_any = 1'b1; else bad_all = 1'b0;
+    if (snaps.exists(key)) begin
+      for (int k = first + 1; k < snaps[key].size(); k++) begin
+        if (snaps[key][k].t > hi - 1) break;
+        c = snap_coherent(snaps[key][k], tag);
+        if (c) can_coh = 1'b1; else can_mem = 1'b1;
+        if (snaps[key][k].bad != '0) bad_any = 1'b1; else bad_all = 1'b0;
+      end
+    end
+  endfunction
+
+  function automatic void enable_range(int slice, longint lo, longint hi, output bit can_on, output bit can_off);
+    bit value = 1'b0;
+    can_on = 1'b0;
+    can_off = 1'b0;
+    for (int k = 0; k < enable_win[slice].size(); k++) begin
+      if (enable_win[slice][k].t_to < lo - 1) value = enable_win[slice][k].new_value;
+    end
+    if (value) can_on = 1'b1; else can_off = 1'b1;
+    for (int k = 0; k < enable_win[slice].size(); k++) begin
+      if (enable_win[slice][k].t_from <= hi && enable_win[slice][k].t_to >= lo - 1) begin
+        can_on = 1'b1;
+        can_off = 1'b1;
+      end
+    end
+  endfunction
+
+  // decision window
+  function automatic bit notice_near(int slice, longint t0);
+    for (int k = 0; k < slice_notice_times[slice].size(); k++) begin
+      if (slice_notice_times[slice][k] >= t0 - 2 * VIS_EGRESS && slice_notice_times[slice][k] <= t0 + DECISION_BOUND + 4)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic int contenders(int i);
+    int count = 0;
+    int s = slice_of(writes[i].addr);
+    longint t0 = writes[i].t_first;
+    for (int j = i - 1; j >= judge_from && writes[j].t_first >= t0 - DECISION_BOUND; j--) begin
+      if (writes[j].port != writes[i].port && slice_of(writes[j].addr) == s) count++;
+    end
+    for (int j = i + 1; j < writes.size() && writes[j].t_first == t0; j++) begin
+      if (slice_of(writes[j].addr) == s) count++;
+    end
+    return count;
+  endfunction
+
+  function automatic void decision_window(int i, output longint lo, output longint hi);
+    longint t0 = writes[i].t_first;
+    lo = t0 + 1;
+    hi = (writes[i].t_egress >= 0) ? writes[i].t_egress - 1 : writes[i].t_release;
+    if (writes[i].bounded && !notice_near(slice_of(writes[i].addr), t0))
+      hi = min2(hi, t0 + DECISION_BOUND + contenders(i));
+    if (hi < lo) hi = lo;
+  endfunction
+
+  // first write accepted at or after t
+  function automatic int first_at(longint t);
+    int lo = judge_from;
+    int hi = writes.size();
+    while (lo < hi) begin
+      int mid = (lo + hi) / 2;
+      if (writes[mid].t_first < t) lo = mid + 1; else hi = mid;
+    end
+    return lo;
+  endfunction
+
+  function automatic bit evicted_between(int key, longint a, longint e);
+    if (!set_evict_times.exists(key)) return 1'b0;
+    for (int k = 0; k < set_evict_times[key].size(); k++) begin
+      if (set_evict_times[key][k] > a && set_evict_times[key][k] < e) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic string describe(int i);
+    return $sformatf("line %h of port %0d (accepted %0d, left %0d, id %h)", writes[i].addr, writes[i].port,
+                     writes[i].t_first, writes[i].t_egress, writes[i].trk);
+  endfunction
+
+  // decision rule
+  function automatic void judge(int i, longint max_hold);
+    longint lo;
+    longint hi;
+    int must = 0;
+    int may = 0;
+    string why = "";
+    string open_by = "";
+    bit can_on;
+    bit can_off;
+    bit can_coh;
+    bit can_mem;
+    bit bad_all;
+    bit bad_any;
+    int s = slice_of(writes[i].addr);
+    int entry = int'(writes[i].trk[5:0]);
+    int observed = (entry < CONFLICT_ENTRIES) ? CLASS_COHERENT : CLASS_MEMORY;
+    int verdict;
+    int certain = 0;
+    int possible = 0;
+    longint key = longint'(writes[i].addr);
+
+    decision_window(i, lo, hi);
+
+    if (writes[i].force_coh) begin
+      must++;
+      why = "force_coherent is set";
+    end
+
+    enable_range(s, lo, hi, can_on, can_off);
+    if (!can_on) begin
+      must++;
+      why = "filtering is disabled";
+    end else if (can_off) begin
+      may++;
+      open_by = {open_by, " enable"};
+    end
+
+    filter_range(writes[i].addr, lo, hi, can_coh, can_mem, bad_all, bad_any);
+    if (can_coh && !can_mem) begin
+      must++;
+      why = "the filter copy holds the line or its set is overflowed or has bad parity";
+    end else if (can_coh) begin
+      may++;
+      open_by = {open_by, " notice"};
+    end
+    if (bad_all) parity_low++;
+    if (bad_any) parity_high++;
+
+    // same line in flight
+    for (int k = 0; k < line_index[key].size(); k++) begin
+      int j = line_index[key][k];
+      longint lo_j;
+      longint hi_j;
+      bit same_port;
+      bit earlier_certain;
+      bit earlier_possible;
+      longint rel_j;
+      if (j == i || writes[j].epoch != writes[i].epoch) continue;
+      same_port = writes[j].port == writes[i].port;
+      if (same_port && j > i) continue;
+      decision_window(j, lo_j, hi_j);
+      earlier_certain = same_port || hi_j < lo;
+      earlier_possible = earlier_certain || lo_j < hi;
+      if (!earlier_possible) continue;
+      rel_j = writes[j].t_release;
+      if (writes[j].dropped) begin
+        may++;
+        open_by = {open_by, " dropped"};
+      end else if (earlier_certain && rel_j > hi) begin
+        must++;
+        why = $sformatf("an earlier write to the line (accepted %0d) is in flight until %0d", writes[j].t_first, rel_j);
+      end else if (rel_j + (writes[j].coherent ? 0 : RELEASE_SLACK) >= lo) begin
+        may++;
+        open_by = {open_by, " same-line"};
+      end
+      if (j < i && !writes[j].dropped && writes[j].trk[5:0] >= TRACKER_BASE && entry >= TRACKER_BASE && !same_port) begin
+        if (hi < rel_j && hi_j < writes[i].t_release)
+          fail($sformatf("%s and %s both took the memory path while the other was in flight", describe(j), describe(i)));
+      end
+    end
+
+    // memory-path tracker full
+    for (int j = first_at(lo - max_hold - 1); j < writes.size() && writes[j].t_first <= hi; j++) begin
+      longint lo_j;
+      longint hi_j;
+      bit same_port;
+      bit earlier_certain;
+      bit earlier_possible;
+      if (j == i || writes[j].epoch != writes[i].epoch || slice_of(writes[j].addr) != s) continue;
+      if (!writes[j].dropped && writes[j].trk[5:0] < TRACKER_BASE) continue;
+      same_port = writes[j].port == writes[i].port;
+      if (same_port && j > i) continue;
+      decision_window(j, lo_j, hi_j);
+      earlier_certain = same_port || hi_j < lo;
+      earlier_possible = earlier_certain || lo_j < hi;
+      if (!writes[j].dropped && earlier_certain && writes[j].t_release > hi) certain++;
+      if (earlier_possible && writes[j].t_release + RELEASE_SLACK >= lo) possible++;
+    end
+    if (certain >= TRACKER_ENTRIES) begin
+      must++;
+      why = "the memory-path tracker is full";
+    end else if (possible >= TRACKER_ENTRIES) begin
+      may++;
+      open_by = {open_by, " tracker"};
+    end
+
+    verdict = (must > 0) ? CLASS_COHERENT : (may > 0) ? CLASS_EITHER : CLASS_MEMORY;
+    writes[i].verdict = verdict;
+    verdicts[verdict]++;
+    if (trace_rule)
+      $display("rule: %s window %0d to %0d: %s%s", describe(i), lo, hi,
+               (verdict == CLASS_COHERENT) ? {"coherent, ", why} : (verdict == CLASS_MEMORY) ? "memory" : "either,", open_by);
+    if (verdict == CLASS_COHERENT && observed == CLASS_MEMORY)
+      fail($sformatf("%s was decided memory although %s (decision window %0d to %0d)", describe(i), why, lo, hi));
+    if (verdict == CLASS_MEMORY && observed == CLASS_COHERENT)
+      fail($sformatf("%s was decided coherent although no condition of the rule can hold (decision window %0d to %0d)", describe(i), lo, hi));
+
+    // memory lines after an allocation
+    if (observed == CLASS_MEMORY && !writes[i].coherent && alloc_times.exists(key)) begin
+      for (int k = 0; k < alloc_times[key].size(); k++) begin
+        longint a = alloc_times[key][k];
+        if (a + VIS_EGRESS <= writes[i].t_egress && !evicted_between(s * SETS + set_of(writes[i].addr), a, writes[i].t_egress))
+          fail($sformatf("%s left on the memory path %0d cycles after an allocation of its line", describe(i), writes[i].t_egress - a));
+      end
+    end
+    if (observed == CLASS_MEMORY && writes[i].coherent) begin
+      bit found = 1'b0;
+      if (alloc_times.exists(key)) begin
+        for (int k = 0; k < alloc_times[key].size(); k++) begin
+          if (alloc_times[key][k] >= writes[i].t_first - VIS_DECISION && alloc_times[key][k] < writes[i].t_egress) found = 1'b1;
+        end
+      end
+      if (!found) fail($sformatf("%s was revoked with no allocation of its line", describe(i)));
+    end
+  endfunction
+
+  function automatic void judge_epoch();
+    longint max_hold = 0;
+    for (int i = judge_from; i < writes.size(); i++) begin
+      if (writes[i].t_release >= 0) max_hold = max2(max_hold, writes[i].t_release - writes[i].t_first);
+    end
+    for (int i = judge_from; i < writes.size(); i++) begin
+      if (!writes[i].judged && writes[i].t_egress >= 0) begin
+        judge(i, max_hold);
+        writes[i].judged = 1'b1;
+      end
+    end
+  endfunction
+
+  // core reset pin
+  function automatic void reset_fall();
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int k = 0; k < port_fifo[p].size(); k++) begin
+        writes[port_fifo[p][k]].dropped = 1'b1;
+        writes[port_fifo[p][k]].t_release = now_edge;
+      end
+    end
+    for (int i = judge_from; i < writes.size(); i++) begin
+      if (writes[i].t_release < 0) writes[i].t_release = now_edge;
+    end
+    judge_epoch();
+
+    epoch++;
+    judge_from = writes.size();
+    line_index.delete();
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      port_fifo[p].delete();
+      lines_in[p] = 0;
+      if (ig_rec[p] >= 0) begin
+        ig_rec[p] = -1;
+        ig_orphan[p] = 1'b1;
+      end
+    end
+    cpl_pending.delete();
+    held_rec.delete();
+    hold_line.delete();
+    for (int k = 0; k < 256; k++) begin
+      id_holder[k] = -1;
+      id_free_edge[k] = -1000;
+    end
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      held_count[s] = 0;
+      slice_notice_times[s].delete();
+      enable_win[s].delete();
+      inject_win[s].delete();
+    end
+    for (int e = 0; e < NUM_EGRESS; e++) begin
+      eg_credits[e] = EGRESS_CREDITS;
+      credit_due[e].delete();
+      credit_extra[e] = 0;
+    end
+    filter_clear();
+    alloc_times.delete();
+    set_evict_times.delete();
+    control_value = '0;
+    exp_mem = 0;
+    exp_coh = 0;
+    exp_overflow = 0;
+    exp_notice_err = 0;
+    exp_ingress_err = 0;
+    exp_cpl_err = 0;
+    parity_low = 0;
+    parity_high = 0;
+    reset_fall_edge = now_edge;
+  endfunction
+
+  function automatic void reset_pin();
+    if (core_reset_req && rst_n) begin
+      rst_n = 1'b0;
+      reset_fall();
+    end else if (!core_reset_req && !rst_n) begin
+      rst_n = 1'b1;
+      reset_rise_edge = now_edge;
+    end
+  endfunction
+
+  // output checks
+  function automatic void check_outputs();
+    if (!checks_on && reset_acted()) checks_on = 1'b1;
+    if (!checks_on) return;
+    if ($isunknown(ig_ready) || $isunknown(upd_ready) || $isunknown(eg_valid) || $isunknown(scan_out))
+      fail($sformatf("unknown value on a ready, valid or scan output (ig_ready %b, upd_ready %b, eg_valid %b)", ig_ready, upd_ready, eg_valid));
+    if (x_all && ($isunknown(eg_hdr[0]) || $isunknown(eg_hdr[1]) || $isunknown(eg_data[0]) || $isunknown(eg_data[1]) || $isunknown(apb_prdata)))
+      fail("unknown value on an egress header or data bus or on prdata");
+    if (reset_acted() || in_init()) begin
+      if (ig_ready !== '0) fail($sformatf("ingress ready %b during reset or initialization", ig_ready));
+      if (upd_ready !== 1'b0) fail("upd_ready high during reset or initialization");
+      if (eg_valid !== '0) fail("egress valid during reset or initialization");
+    end
+  endfunction
+
+  // egress receivers and scoreboard
+  function automatic void egress_monitor(int e);
+    logic [EG_HDR_W-1:0] h;
+    logic [39:0] addr;
+    bit coh;
+    logic [7:0] trk;
+    int src;
+    int entry;
+    int i;
+    if (eg_valid[e] !== 1'b1 || !checks_on || !rst_n) return;
+    h = eg_hdr[e];
+    if ($isunknown(h) || $isunknown(eg_data[e])) fail($sformatf("egress %0d header or data unknown while valid", e));
+    last_progress = now_edge;
+    eg_lines[e]++;
+    total_lines++;
+    if (eg_credits[e] <= 0) fail($sformatf("egress %0d sent a line without a credit", e));
+    else eg_credits[e]--;
+    credit_due[e].push_back(now_edge + rand_range(credit_lat_min, credit_lat_max));
+
+    addr = h[39:0];
+    coh = h[40];
+    trk = h[48:41];
+    src = int'(h[50:49]);
+    entry = int'(trk[5:0]);
+    if (src / 2 != e) begin
+      fail($sformatf("egress %0d carried line %h of port %0d", e, addr, src));
+      return;
+    end
+    if (port_fifo[src].size() == 0) begin
+      fail($sformatf("egress %0d sent line %h of port %0d, which has no accepted write waiting", e, addr, src));
+      return;
+    end
+    i = port_fifo[src].pop_front();
+    lines_in[src]--;
+    writes[i].t_egress = now_edge;
+    writes[i].coherent = coh;
+    writes[i].trk = trk;
+    if (!writes[i].complete) fail($sformatf("%s left before its second beat was accepted", describe(i)));
+    if (addr !== writes[i].addr)
+      fail($sformatf("egress %0d: port %0d sent line %h where %s was next in port order", e, src, addr, describe(i)));
+    if (h[73:51] !== writes[i].attr) fail($sformatf("%s: attributes %h, expected %h", describe(i), h[73:51], writes[i].attr));
+    if (eg_data[e] !== writes[i].data) fail($sformatf("%s: data differs from the accepted beats", describe(i)));
+    if (int'(trk[7:6]) != slice_of(addr)) fail($sformatf("%s: tracker id names slice %0d", describe(i), trk[7:6]));
+    if (!coh && entry < TRACKER_BASE) fail($sformatf("%s: memory-path line with entry %0d", describe(i), entry));
+    if (coh && entry >= CONFLICT_ENTRIES && entry < TRACKER_BASE) fail($sformatf("%s: coherent line with entry %0d", describe(i), entry));
+    if (id_holder[trk] >= 0)
+      fail($sformatf("%s: tracker id still held by %s", describe(i), describe(id_holder[trk])));
+    else if (now_edge < id_free_edge[trk] + 2)
+      fail($sformatf("%s: tracker id reused one cycle after it was freed", describe(i)));
+    latency_max[slice_of(addr)] = max2(latency_max[slice_of(addr)], now_edge - writes[i].t_first);
+    if (entry < CONFLICT_ENTRIES) exp_coh++; else exp_mem++;
+    if (coh && entry >= TRACKER_BASE) total_revoked++;
+    if (coh) begin
+      completion_t c;
+      id_holder[trk] = i;
+      held_count[slice_of(addr)]++;
+      if (held_count[slice_of(addr)] > held_max[slice_of(addr)]) held_max[slice_of(addr)] = held_count[slice_of(addr)];
+      c.due = now_edge + rand_range(cpl_lat_min, cpl_lat_max);
+      c.trk = trk;
+      c.rec = i;
+      cpl_pending.push_back(c);
+      if (hold_line.exists(longint'(addr))) begin
+        held_rec[i] = 1'b1;
+        hold_line.delete(longint'(addr));
+      end
+    end else begin
+      writes[i].t_release = now_edge;
+      id_free_edge[trk] = now_edge;
+    end
+  endfunction
+
+  function automatic void credit_driver(int e);
+    bit give = 1'b0;
+    if (rst_n) begin
+      if (credit_extra[e] > 0) begin
+        give = 1'b1;
+        credit_extra[e]--;
+      end else if (!credit_hold[e]) begin
+        int pick = -1;
+        for (int k = 0; k < credit_due[e].size(); k++) begin
+          if (credit_due[e][k] <= now_edge && (pick < 0 || credit_due[e][k] < credit_due[e][pick])) pick = k;
+        end
+        if (pick >= 0) begin
+          credit_due[e].delete(pick);
+          give = 1'b1;
+        end
+      end
+    end
+    eg_credit[e] = give;
+    if (give && eg_credits[e] < EGRESS_CREDITS) eg_credits[e]++;
+  endfunction
+
+  function automatic void completion_driver();
+    logic [1:0] valid = '0;
+    logic [2*TRK_W-1:0] ids;
+    int lane = rand_range(0, 1);
+    int used = 0;
+    int k = 0;
+    ids = junk_idle ? 16'(rand32()) : '0;
+    while (rst_n && k < cpl_pending.size() && used < 2) begin
+      completion_t c = cpl_pending[k];
+      int s = int'(c.trk[7:6]);
+      bit go = c.due <= now_edge && (!cpl_hold[s] || cpl_release[s] > 0) && !(c.rec >= 0 && held_rec.exists(c.rec));
+      if (go) begin
+        if (cpl_hold[s]) cpl_release[s]--;
+        valid[lane] = 1'b1;
+        ids[lane*8 +: 8] = c.trk;
+        lane = 1 - lane;
+        used++;
+        cpl_pending.delete(k);
+        last_progress = now_edge;
+        if (c.rec >= 0) begin
+          id_holder[c.trk] = -1;
+          id_free_edge[c.trk] = now_edge;
+          writes[c.rec].t_release = now_edge;
+          held_count[s]--;
+        end else begin
+          exp_cpl_err++;
+        end
+      end else begin
+        k++;
+      end
+    end
+    if (used == 2) cpl_both_lanes++;
+    cpl_valid = valid;
+    cpl_id = ids;
+  endfunction
+
+  // ingress
+  function automatic void first_beat(int p);
+    write_rec_t r;
+    int i;
+    if (ig_cur[p].orphan) begin
+      if (rst_n) exp_ingress_err++;
+      ig_state[p] = IG_IDLE;
+      return;
+    end
+    ig_state[p] = IG_BETWEEN;
+    ig_wait[p] = ig_cur[p].gap_between;
+    if (!rst_n) begin
+      ig_rec[p] = -1;
+      ig_orphan[p] = 1'b1;
+      return;
+    end
+    if (lines_in[p] > LINE_SLOTS) fail($sformatf("port %0d took a write while holding %0d lines", p, lines_in[p]));
+    r.port = p;
+    r.addr = ig_cur[p].hdr[39:0];
+    r.force_coh = ig_cur[p].hdr[40];
+    r.attr = ig_cur[p].hdr[63:41];
+    r.data = {256'b0, ig_cur[p].beat0};
+    r.bad_last = ig_cur[p].bad_last;
+    r.bounded = ig_cur[p].bounded;
+    r.complete = 1'b0;
+    r.epoch = epoch;
+    r.t_first = now_edge;
+    r.t_second = -1;
+    r.t_egress = -1;
+    r.t_release = -1;
+    r.coherent = 1'b0;
+    r.trk = '0;
+    r.dropped = 1'b0;
+    r.judged = 1'b0;
+    r.verdict = CLASS_EITHER;
+    writes.push_back(r);
+    i = writes.size() - 1;
+    port_fifo[p].push_back(i);
+    line_index[longint'(r.addr)].push_back(i);
+    accept_times[p].push_back(now_edge);
+    lines_in[p]++;
+    total_accepted++;
+    ig_rec[p] = i;
+  endfunction
+
+  function automatic void second_beat(int p);
+    int i = ig_rec[p];
+    ig_state[p] = IG_IDLE;
+    ig_rec[p] = -1;
+    if (!rst_n) begin
+      ig_orphan[p] = 1'b0;
+      return;
+    end
+    if (ig_orphan[p]) begin
+      ig_orphan[p] = 1'b0;
+      exp_ingress_err++;
+      return;
+    end
+    if (i < 0) return;
+    writes[i].data[511:256] = ig_cur[p].beat1;
+    writes[i].t_second = now_edge;
+    writes[i].complete = 1'b1;
+    if (ig_cur[p].bad_last) exp_ingress_err++;
+  endfunction
+
+  function automatic void ingress_driver(int p);
+    if (ig_state[p] == IG_IDLE && ig_queue[p].size() > 0) begin
+      ig_cur[p] = ig_queue[p].pop_front();
+      ig_wait[p] = ig_cur[p].gap_before;
+      ig_state[p] = IG_BEFORE;
+    end
+    if (ig_state[p] == IG_BEFORE) begin
+      if (ig_wait[p] > 0) ig_wait[p]--;
+      else if (now_edge >= ig_cur[p].not_before) ig_state[p] = IG_FIRST;
+    end
+    if (ig_state[p] == IG_BETWEEN) begin
+      if (ig_wait[p] > 0) ig_wait[p]--;
+      else ig_state[p] = IG_SECOND;
+    end
+
+    case (ig_state[p])
+      IG_FIRST: begin
+        ig_valid[p] = 1'b1;
+        ig_last[p] = ig_cur[p].orphan;
+        ig_hdr[p] = ig_cur[p].hdr;
+        ig_data[p] = ig_cur[p].beat0;
+      end
+      IG_SECOND: begin
+        ig_valid[p] = 1'b1;
+        ig_last[p] = !ig_cur[p].bad_last;
+        if (junk_idle) ig_hdr[p] = ~ig_cur[p].hdr;
+        ig_data[p] = ig_cur[p].beat1;
+      end
+      default: begin
+        ig_valid[p] = 1'b0;
+        if (junk_idle) begin
+          ig_last[p] = rand32() % 2;
+          ig_hdr[p] = {rand32(), rand32()};
+          ig_data[p] = rand256();
+        end
+      end
+    endcase
+
+    // ready held between beats
+    if (checks_on && rst_n && ig_rec[p] >= 0 && ig_ready[p] !== 1'b1)
+      fail($sformatf("port %0d ready fell between the beats of a write", p));
+
+    if (ig_valid[p] && ig_ready[p] === 1'b1) begin
+      last_progress = now_edge;
+      if (ig_state[p] == IG_FIRST) first_beat(p);
+      else second_beat(p);
+    end
+  endfunction
+
+  // notices
+  function automatic void notice_accepted(notice_item_t n);
+    notice_log_t entry;
+    int s = slice_of(n.addr);
+    if (!rst_n) return;
+    if (trace_rule) $display("notice: %s %h at %0d", n.alloc ? "allocation" : "eviction", n.addr, now_edge);
+    entry.t = now_edge;
+    entry.alloc = n.alloc;
+    entry.addr = n.addr;
+    notice_log.push_back(entry);
+    slice_notice_times[s].push_back(now_edge);
+    if (n.alloc) alloc_times[longint'(n.addr)].push_back(now_edge);
+    else set_evict_times[s * SETS + set_of(n.addr)].push_back(now_edge);
+    filter_apply(n.alloc, n.addr, now_edge);
+  endfunction
+
+  function automatic void notice_driver();
+    if (nt_state == NT_IDLE && notice_q.size() > 0) begin
+      nt_cur = notice_q.pop_front();
+      nt_wait = nt_cur.gap;
+      nt_state = NT_WAIT;
+    end
+    if (nt_state == NT_WAIT) begin
+      if (nt_wait > 0) nt_wait--;
+      else if (now_edge >= nt_cur.not_before) nt_state = NT_SHOW;
+    end
+    if (nt_state == NT_SHOW) begin
+      upd_valid = 1'b1;
+      upd_alloc = nt_cur.alloc;
+      upd_addr = nt_cur.addr;
+    end else begin
+      upd_valid = 1'b0;
+      if (junk_idle) begin
+        upd_alloc = rand32() % 2;
+        upd_addr = {8'(rand32()), rand32()};
+      end
+    end
+    if (upd_valid && upd_ready === 1'b1) begin
+      last_progress = now_edge;
+      notice_accepted(nt_cur);
+      nt_state = NT_IDLE;
+    end
+  endfunction
+
+  function automatic bit bench_idle();
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (ig_queue[p].size() > 0 || ig_state[p] != IG_IDLE || port_fifo[p].size() > 0) return 1'b0;
+    end
+    if (notice_q.size() > 0 || nt_state != NT_IDLE || cpl_pending.size() > 0) return 1'b0;
+    for (int e = 0; e < NUM_EGRESS; e++) begin
+      if (credit_due[e].size() > 0) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void watchdog();
+    if (now_edge > max_cycles) begin
+      fail($sformatf("watchdog: test %s passed its limit of %0d cycles", test_name, max_cycles));
+      end_run();
+    end
+    if (!stall_ok && rst_n && now_edge - last_progress > STALL_LIMIT && !bench_idle()) begin
+      fail($sformatf("watchdog: no transfer for %0d cycles with work pending", STALL_LIMIT));
+      end_run();
+    end
+  endfunction
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  always @(negedge clk) begin
+    now_edge = cycle + 1;
+    reset_pin();
+    check_outputs();
+    for (int e = 0; e < NUM_EGRESS; e++) egress_monitor(e);
+    for (int p = 0; p < NUM_PORTS; p++) ingress_driver(p);
+    notice_driver();
+    completion_driver();
+    for (int e = 0; e < NUM_EGRESS; e++) credit_driver(e);
+    watchdog();
+  end
+
+  always @(negedge apb_clk) begin
+    if (apb_checks_on && apb_rst_n && ($isunknown(apb_pready) || $isunknown(apb_pslverr)))
+      fail("unknown value on pready or pslverr");
+  end
+
+  // APB master
+  localparam int APB_RELEASE_CYCLES = 3;
+  bit apb_busy = 1'b0;
+  longint apb_cycle = 0;
+  longint apb_release_cycle = 0;
+  longint apb_start_edge = 0;
+  longint apb_start_apb_cycle = 0;
+
+  always @(posedge apb_clk) apb_cycle <= apb_cycle + 1;
+
+  always @(posedge apb_rst_n) apb_release_cycle = apb_cycle;
+
+  function automatic string apb_when();
+    return $sformatf("access from clk edge %0d to %0d", apb_start_edge, cycle);
+  endfunction
+
+  task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit error, output int waits, output bit aborted);
+    rdata = '0;
+    error = 1'b0;
+    waits = 0;
+    aborted = 1'b0;
+    if (apb_busy) fail("bench: two APB accesses at once");
+    apb_busy = 1'b1;
+    @(negedge apb_clk);
+    apb_start_edge = cycle;
+    apb_start_apb_cycle = apb_cycle;
+    apb_paddr = addr;
+    apb_pwrite = write;
+    apb_pwdata = write ? wdata : rand32();
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    @(negedge apb_clk);
+    apb_penable = 1'b1;
+    forever begin
+      #(APB_SAMPLE_NS);
+      if (!apb_rst_n) begin
+        aborted = 1'b1;
+        break;
+      end
+      if (apb_pready === 1'b1) begin
+        rdata = apb_prdata;
+        error = apb_pslverr;
+        if ($isunknown(apb_pslverr) || (!write && $isunknown(apb_prdata)))
+          fail($sformatf("APB access to %h answered with unknown pslverr or prdata", addr));
+        break;
+      end
+      waits++;
+      if (waits > APB_WAIT_LIMIT) begin
+        fail($sformatf("APB access to %h got no pready in %0d cycles", addr, APB_WAIT_LIMIT));
+        break;
+      end
+      @(negedge apb_clk);
+    end
+    if (!aborted) @(negedge apb_clk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_busy = 1'b0;
+  endtask
+
+  // the slave may still be held by its reset synchronizer just after apb_rst_n rises
+  function automatic void check_waits(logic [11:0] addr, bit error, int waits);
+    if (error || addr < 12'h800 || waits == 1) return;
+    if (apb_start_apb_cycle <= apb_release_cycle + APB_RELEASE_CYCLES && waits > 1) begin
+      info($sformatf("APB-side register %h answered after %0d wait states, %0d APB cycles after the APB reset",
+                     addr, waits, apb_start_apb_cycle - apb_release_cycle));
+      return;
+    end
+    fail($sformatf("APB-side register %h answered after %0d wait states (%s)", addr, waits, apb_when()));
+  endfunction
+
+  task automatic reg_read(input logic [11:0] addr, output logic [31:0] data, output bit error);
+    int waits;
+    bit aborted;
+    apb_access(1'b0, addr, '0, data, error, waits, aborted);
+    check_waits(addr, error, waits);
+  endtask
+
+  task automatic reg_write(input logic [11:0] addr, input logic [31:0] data, output bit error);
+    int waits;
+    bit aborted;
+    logic [31:0] unused;
+    apb_access(1'b1, addr, data, unused, error, waits, aborted);
+    check_waits(addr, error, waits);
+  endtask
+
+  task automatic expect_read(input logic [11:0] addr, input logic [31:0] expected, input logic [31:0] mask = '1);
+    logic [31:0] data;
+    bit error;
+    reg_read(addr, data, error);
+    if (error) fail($sformatf("read of %h got PSLVERR (%s)", addr, apb_when()));
+    else if ((data & mask) !== (expected & mask)) fail($sformatf("read of %h gave %h, expected %h (%s)", addr, data, expected, apb_when()));
+  endtask
+
+  task automatic expect_write(input logic [11:0] addr, input logic [31:0] data);
+    bit error;
+    reg_write(addr, data, error);
+    if (error) fail($sformatf("write of %h got PSLVERR (%s)", addr, apb_when()));
+  endtask
+
+  task automatic expect_error(input bit write, input logic [11:0] addr);
+    logic [31:0] data;
+    bit error;
+    int waits;
+    bit aborted;
+    apb_access(write, addr, rand32(), data, error, waits, aborted);
+    if (!error) fail($sformatf("%s of %h did not get PSLVERR (%s)", write ? "write" : "read", addr, apb_when()));
+    else if (!write && data !== '0) fail($sformatf("read of %h got PSLVERR with prdata %h", addr, data));
+  endtask
+
+  task automatic scratch_write(input logic [31:0] value);
+    expect_write(REG_SCRATCH, value);
+    scratch_value = value;
+  endtask
+
+  task automatic control_write(input logic [31:0] value);
+    longint start = cycle;
+    bit error;
+    logic [31:0] old = control_value;
+    reg_write(REG_CONTROL, value, error);
+    if (error) begin
+      fail($sformatf("write of CONTROL got PSLVERR (%s)", apb_when()));
+      return;
+    end
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      control_window_t w;
+      w.t_from = start;
+      w.t_to = cycle + CONTROL_SLACK;
+      if (old[s] != value[s]) begin
+        w.old_value = old[s];
+        w.new_value = value[s];
+        enable_win[s].push_back(w);
+      end
+      if (old[4+s] != value[4+s]) begin
+        w.old_value = old[4+s];
+        w.new_value = value[4+s];
+        inject_win[s].push_back(w);
+      end
+    end
+    control_value = value;
+  endtask
+
+  // background APB read
+  bit bg_done = 1'b0;
+  bit bg_error = 1'b0;
+  bit bg_aborted = 1'b0;
+  logic [31:0] bg_data;
+
+  task automatic background_read(input logic [11:0] addr);
+    int waits;
+    bg_done = 1'b0;
+    fork
+      begin
+        apb_access(1'b0, addr, '0, bg_data, bg_error, waits, bg_aborted);
+        bg_done = 1'b1;
+      end
+    join_none
+  endtask
+
+  task automatic wait_apb_access_phase();
+    while (!(apb_psel === 1'b1 && apb_penable === 1'b1)) @(posedge clk);
+  endtask
+
+  task automatic wait_background();
+    int n = 0;
+    while (!bg_done) begin
+      @(posedge clk);
+      n++;
+      if (n > 4000) begin
+        fail("bench: background APB access did not end");
+        return;
+      end
+    end
+  endtask
+
+  task automatic check_counters();
+    logic [31:0] data;
+    bit error;
+    expect_read(REG_MEM_WRITES, 32'(exp_mem));
+    expect_read(REG_COH_WRITES, 32'(exp_coh));
+    expect_read(REG_OVERFLOW_EVENTS, 32'(exp_overflow));
+    expect_read(REG_NOTICE_ERRORS, 32'(exp_notice_err));
+    expect_read(REG_INGRESS_ERRORS, 32'(exp_ingress_err));
+    expect_read(REG_CPL_ERRORS, 32'(exp_cpl_err));
+    reg_read(REG_PARITY_ERRORS, data, error);
+    if (error) fail("read of PARITY_ERRORS got PSLVERR");
+    else if (data < parity_low || data > parity_high)
+      fail($sformatf("PARITY_ERRORS is %0d, outside %0d to %0d", data, parity_low, parity_high));
+    info($sformatf("counters: memory %0d, coherent %0d, overflow %0d, notice errors %0d, ingress errors %0d, completion errors %0d, parity %0d (%0d to %0d)",
+                   exp_mem, exp_coh, exp_overflow, exp_notice_err, exp_ingress_err, exp_cpl_err, data, parity_low, parity_high));
+  endtask
+
+  // stimulus
+  logic [TAG_W-1:0] fresh_tag = 30'h0100_0000;
+
+  function automatic logic [39:0] fresh_line(int slice, int set = -1);
+    fresh_tag = fresh_tag + 1;
+    return line_addr(slice, (set < 0) ? rand_range(0, SETS - 1) : set, fresh_tag);
+  endfunction
+
+  function automatic void push_write(int port, logic [39:0] addr, bit force_coh = 1'b0, int gap_before = 0,
+                                     int gap_between = 0, longint not_before = 0, bit bounded = 1'b0,
+                                     bit bad_last = 1'b0);
+    ingress_item_t item;
+    item.hdr = {23'(rand32()), force_coh, addr};
+    item.beat0 = rand256();
+    item.beat1 = rand256();
+    item.orphan = 1'b0;
+    item.bad_last = bad_last;
+    item.bounded = bounded;
+    item.gap_before = gap_before;
+    item.gap_between = gap_between;
+    item.not_before = not_before;
+    ig_queue[port].push_back(item);
+  endfunction
+
+  function automatic void push_orphan(int port);
+    ingress_item_t item;
+    item.hdr = {rand32(), rand32()};
+    item.beat0 = rand256();
+    item.beat1 = '0;
+    item.orphan = 1'b1;
+    item.bad_last = 1'b0;
+    item.bounded = 1'b0;
+    item.gap_before = 1;
+    item.gap_between = 0;
+    item.not_before = 0;
+    ig_queue[port].push_back(item);
+  endfunction
+
+  function automatic void push_notice(bit alloc, logic [39:0] addr, int gap = 0, longint not_before = 0);
+    notice_item_t n;
+    n.alloc = alloc;
+    n.addr = addr;
+    n.gap = gap;
+    n.not_before = not_before;
+    notice_q.push_back(n);
+  endfunction
+
+  task automatic wait_cycles(int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  task automatic wait_ingress_taken(int limit = 20000);
+    int n = 0;
+    forever begin
+      bit busy = 1'b0;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        if (ig_queue[p].size() > 0 || ig_state[p] != IG_IDLE) busy = 1'b1;
+      end
+      if (!busy) break;
+      @(posedge clk);
+      n++;
+      if (n > limit) begin
+        fail("ingress drivers still hold writes at the end of the wait");
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_notices_taken(int limit = 20000);
+    int n = 0;
+    while (notice_q.size() > 0 || nt_state != NT_IDLE) begin
+      @(posedge clk);
+      n++;
+      if (n > limit) begin
+        fail("notices still waiting at the end of the wait");
+        break;
+      end
+    end
+  endtask
+
+  // latest notice edge
+  function automatic longint last_notice_edge();
+    return (notice_log.size() > 0) ? notice_log[notice_log.size() - 1].t : -1;
+  endfunction
+
+  task automatic drain(int limit = 20000);
+    int n = 0;
+    credit_hold = '{default: 1'b0};
+    cpl_hold = '0;
+    held_rec.delete();
+    hold_line.delete();
+    while (!bench_idle()) begin
+      @(posedge clk);
+      n++;
+      if (n > limit) begin
+        fail("drain: lines, notices or completions still outstanding");
+        break;
+      end
+    end
+    wait_cycles(20);
+    judge_epoch();
+  endtask
+
+  task automatic wait_init();
+    int n = 0;
+    while (!(ig_ready === '1 && upd_ready === 1'b1)) begin
+      @(posedge clk);
+      n++;
+      if (n > INIT_LIMIT + RESET_CYCLES) begin
+        fail("ready outputs did not rise after the core reset");
+        end_run();
+      end
+    end
+    info($sformatf("initialization done: ready outputs high at edge %0d, %0d cycles after the core reset ended", cycle, cycle - reset_rise_edge));
+  endtask
+
+  task automatic core_reset(int hold = RESET_CYCLES);
+    core_reset_req = 1'b1;
+    while (rst_n) @(posedge clk);
+    wait_cycles(hold);
+    core_reset_req = 1'b0;
+    while (!rst_n) @(posedge clk);
+  endtask
+
+  // hold egress credits
+  task automatic use_up_credits(int e);
+    int n = 0;
+    credit_hold[e] = 1'b1;
+    for (int k = 0; k < EGRESS_CREDITS; k++) push_write(2 * e, fresh_line(0), 1'b1);
+    while (eg_credits[e] > 0) begin
+      @(posedge clk);
+      n++;
+      if (n > 2000) begin
+        fail($sformatf("bench: egress %0d credits were not used up", e));
+        break;
+      end
+    end
+  endtask
+
+  function automatic real mean_interval(int p, int skip);
+    int n = accept_times[p].size();
+    if (n < skip + 2) return 0.0;
+    return real'(accept_times[p][n-1] - accept_times[p][skip]) / real'(n - 1 - skip);
+  endfunction
+
+  function automatic void clear_accept_times();
+    for (int p = 0; p < NUM_PORTS; p++) accept_times[p].delete();
+  endfunction
+
+  function automatic int last_write_of(logic [39:0] addr);
+    longint key = longint'(addr);
+    if (!line_index.exists(key) || line_index[key].size() == 0) return -1;
+    return line_index[key][line_index[key].size() - 1];
+  endfunction
+
+  task automatic wait_left(logic [39:0] addr, int limit = 4000);
+    int n = 0;
+    int i = last_write_of(addr);
+    while (i < 0 || writes[i].t_egress < 0) begin
+      @(posedge clk);
+      n++;
+      i = last_write_of(addr);
+      if (n > limit) begin
+        fail($sformatf("bench: line %h did not leave", addr));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_held(int s, int count, int limit = 2000);
+    int n = 0;
+    while (slice_held(s) > count) begin
+      @(posedge clk);
+      n++;
+      if (n > limit) begin
+        fail($sformatf("bench: slice %0d still holds %0d coherent writes", s, slice_held(s)));
+        return;
+      end
+    end
+  endtask
+
+  function automatic int slice_held(int s);
+    int count = 0;
+    for (int k = 0; k < 256; k++) begin
+      if (k[7:6] == s[1:0] && id_holder[k] >= 0) count++;
+    end
+    return count;
+  endfunction
+
+  // boot
+  task automatic boot();
+    repeat (4) @(negedge apb_clk);
+    apb_checks_on = 1'b1;
+    apb_rst_n = 1'b1;
+    wait_cycles(RESET_CYCLES);
+    core_reset_req = 1'b0;
+    while (!rst_n) @(posedge clk);
+    wait_init();
+    expect_read(REG_ID, ID_EXPECTED);
+    expect_read(REG_STATUS, 32'h1, 32'h1);
+  endtask
+
+  function automatic logic [39:0] stream_line(int p, int n);
+    return line_addr((n + p) % NUM_SLICES, (n / NUM_SLICES) % SETS, 30'h1000_0000 + 30'(p * 4096 + n / 1024));
+  endfunction
+
+  function automatic void report_intervals(string what, int skip, output real worst);
+    worst = 0.0;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      real mean = mean_interval(p, skip);
+      info($sformatf("%s: port %0d took %0d writes, mean interval %0.3f cycles", what, p, accept_times[p].size(), mean));
+      if (mean > worst) worst = mean;
+    end
+  endfunction
+
+  function automatic real edge_ns(longint at);
+    return clk_low_ns + real'(at - 1) * clk_period_ns;
+  endfunction
+
+  // full-rate workload, also the power activity
+  task automatic test_workload();
+    int per_port = 1000;
+    int skip = 100;
+    logic [39:0] hot [NUM_SLICES][32];
+    bit hot_in [NUM_SLICES][32];
+    logic [39:0] plan [NUM_PORTS][$];
+    bit plan_free [NUM_PORTS][$];
+    bit plan_force [NUM_PORTS][$];
+    int stream_index [NUM_PORTS];
+    logic [39:0] cold [NUM_SLICES][$];
+    notice_item_t later [int][$];
+    real worst;
+
+    void'($value$plusargs("writes=%d", per_port));
+    junk_idle = 1'b0;
+    control_write(32'h0000_000F);
+
+    // cached lines
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      for (int k = 0; k < 32; k++) begin
+        hot[s][k] = line_addr(s, rand_range(0, SETS - 1), 30'h3000_0000 + 30'(s * 32 + k));
+        hot_in[s][k] = 1'b1;
+        push_notice(1'b1, hot[s][k]);
+      end
+    end
+    wait_notices_taken();
+    wait_cycles(16);
+
+    // write plan
+    for (int p = 0; p < NUM_PORTS; p++) stream_index[p] = 0;
+    for (int k = 0; k < per_port; k++) begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        int r = rand_range(0, 99);
+        logic [39:0] a;
+        bit f = 1'b0;
+        bit free = 1'b0;
+        if (r >= 55 && r < 65) begin
+          a = stream_line(p, stream_index[p]++);
+          f = 1'b1;
+        end else if (r >= 65 && r < 80) begin
+          a = hot[rand_range(0, NUM_SLICES - 1)][rand_range(0, 31)];
+        end else if (r >= 80 && r < 90 && k >= 4) begin
+          a = plan[(p + rand_range(1, NUM_PORTS - 1)) % NUM_PORTS][k - rand_range(1, 3)];
+        end else if (r >= 90 && r < 95 && k >= 1) begin
+          a = plan[p][k - 1];
+        end else begin
+          a = stream_line(p, stream_index[p]++);
+          free = 1'b1;
+        end
+        plan[p].push_back(a);
+        plan_free[p].push_back(free);
+        plan_force[p].push_back(f);
+      end
+    end
+
+    // notices, slices in turn
+    for (int n = 0; n < per_port; n++) begin
+      int s = n % NUM_SLICES;
+      int r = rand_range(0, 9);
+      notice_item_t item;
+      bit have = 1'b0;
+      item.gap = 1;
+      item.not_before = 0;
+      if (later.exists(n) && later[n].size() > 0) begin
+        item = later[n].pop_front();
+        while (later[n].size() > 0) later[n + 1].push_back(later[n].pop_front());
+        have = 1'b1;
+      end else if (r == 4 || r == 5) begin
+        int k = rand_range(0, 31);
+        if (hot_in[s][k]) begin
+          notice_item_t back;
+          item.alloc = 1'b0;
+          item.addr = hot[s][k];
+          hot_in[s][k] = 1'b0;
+          back.alloc = 1'b1;
+          back.addr = hot[s][k];
+          back.gap = 1;
+          back.not_before = 0;
+          later[n + rand_range(20, 60)].push_back(back);
+          have = 1'b1;
+        end
+      end else if (r >= 6) begin
+        int ahead = (r == 9) ? 0 : 30;
+        for (int j = n + ahead; j < n + ahead + 4 && j < per_port && !have; j++) begin
+          for (int p = 0; p < NUM_PORTS && !have; p++) begin
+            if (plan_free[p][j] && slice_of(plan[p][j]) == s) begin
+              notice_item_t gone;
+              item.alloc = 1'b1;
+              item.addr = plan[p][j];
+              plan_free[p][j] = 1'b0;
+              gone.alloc = 1'b0;
+              gone.addr = plan[p][j];
+              gone.gap = 1;
+              gone.not_before = 0;
+              later[n + ahead + 40].push_back(gone);
+              have = 1'b1;
+            end
+          end
+        end
+      end
+      if (!have) begin
+        item.gap = 1;
+        item.not_before = 0;
+        if (cold[s].size() >= 12) begin
+          item.alloc = 1'b0;
+          item.addr = cold[s].pop_front();
+        end else begin
+          item.alloc = 1'b1;
+          item.addr = line_addr(s, rand_range(0, SETS - 1), 30'h2000_0000 + 30'(n));
+          cold[s].push_back(item.addr);
+        end
+      end
+      item.gap = 1;
+      notice_q.push_back(item);
+    end
+
+    clear_accept_times();
+    for (int k = 0; k < per_port; k++) begin
+      for (int p = 0; p < NUM_PORTS; p++) push_write(p, plan[p][k], plan_force[p][k]);
+    end
+    wait_ingress_taken();
+
+    report_intervals("workload", skip, worst);
+    $display("FIGURE write_interval_cycles %0.3f", worst);
+    $display("FIGURE workload_start_ns %0.1f", edge_ns(accept_times[0][skip]));
+    $display("FIGURE workload_end_ns %0.1f", edge_ns(accept_times[0][accept_times[0].size() - 1]));
+    if (worst > 2.0) fail($sformatf("write interval %0.3f cycles on the slowest port, above 2.0", worst));
+  endtask
+
+  // filtering disabled at full rate
+  task automatic test_filter_off();
+    int per_port = 800;
+    logic [39:0] cached [$];
+    logic [39:0] recent [$];
+    real worst;
+
+    expect_read(REG_CONTROL, 32'h0);
+
+    // notices while disabled
+    for (int k = 0; k < 64; k++) begin
+      logic [39:0] a = fresh_line(k % NUM_SLICES);
+      cached.push_back(a);
+      push_notice(1'b1, a);
+    end
+    wait_notices_taken();
+
+    clear_accept_times();
+    cpl_both_lanes = 0;
+    for (int k = 0; k < per_port; k++) begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        logic [39:0] a;
+        if (k > 4 && rand_range(0, 19) == 0) a = recent[rand_range(0, recent.size() - 1)];
+        else a = fresh_line((p + k) % NUM_SLICES);
+        recent.push_back(a);
+        if (recent.size() > 8) void'(recent.pop_front());
+        push_write(p, a);
+      end
+    end
+    wait_ingress_taken();
+    report_intervals("filter disabled", 100, worst);
+    info($sformatf("filter disabled: write interval %0.3f cycles on the slowest port", worst));
+    if (worst > 2.0) fail($sformatf("filter disabled: write interval %0.3f cycles, above 2.0", worst));
+    drain();
+    info($sformatf("both completion lanes used in %0d cycles", cpl_both_lanes));
+    if (cpl_both_lanes == 0) fail("completions never used both lanes in one cycle");
+
+    // hits after enabling
+    control_write(32'h0000_000F);
+    for (int k = 0; k < 64; k++) begin
+      push_write(k % NUM_PORTS, cached[k], 1'b0, 1);
+      push_write((k + 1) % NUM_PORTS, fresh_line(k % NUM_SLICES), 1'b0, 1);
+    end
+    wait_ingress_taken();
+  endtask
+
+  // core reset in mid-traffic
+  task automatic test_core_reset();
+    logic [39:0] early [16];
+    logic [39:0] cold [$];
+    int n = 0;
+
+    control_write(32'h0000_000F);
+    scratch_write(32'hC0DE_1234);
+    for (int k = 0; k < 16; k++) begin
+      early[k] = fresh_line(k % NUM_SLICES);
+      push_notice(1'b1, early[k]);
+    end
+    wait_notices_taken();
+    wait_cycles(10);
+
+    // traffic with a split write
+    for (int k = 0; k < 200; k++) begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        logic [39:0] a = (k % 5 == 0) ? early[rand_range(0, 15)] : fresh_line(rand_range(0, NUM_SLICES - 1));
+        push_write(p, a, 1'b0, 0, (p == 0 && k == 30) ? 400 : rand_range(0, 1));
+      end
+    end
+    for (int k = 0; k < 150; k++) begin
+      logic [39:0] a = fresh_line(k % NUM_SLICES);
+      push_notice(1'b1, a, 1);
+      cold.push_back(a);
+      if (cold.size() > 8) push_notice(1'b0, cold.pop_front(), 1);
+    end
+    while (!(ig_state[0] == IG_BETWEEN && ig_cur[0].gap_between == 400 && ig_rec[0] >= 0)) begin
+      @(posedge clk);
+      n++;
+      if (n > 5000) begin
+        fail("bench: the long write on port 0 was not taken");
+        return;
+      end
+    end
+    wait_cycles(5);
+
+    // read waiting at the reset
+    background_read(REG_MEM_WRITES);
+    wait_apb_access_phase();
+    core_reset_req = 1'b1;
+    while (rst_n) @(posedge clk);
+    wait_background();
+    if (!bg_error || bg_data !== '0)
+      fail($sformatf("core register read waiting at the core reset ended with pslverr %b, prdata %h", bg_error, bg_data));
+
+    // during the reset
+    expect_error(1'b0, REG_STATUS);
+    expect_error(1'b1, REG_CONTROL);
+    expect_read(REG_SCRATCH, 32'hC0DE_1234);
+    scratch_write(32'h5EED_0001);
+    push_notice(1'b1, fresh_line(3));
+    wait_cycles(4);
+    core_reset_req = 1'b0;
+    while (!rst_n) @(posedge clk);
+
+    // first accesses after reset
+    expect_error(1'b0, REG_ID);
+    wait_init();
+    expect_read(REG_STATUS, 32'h1, 32'h1);
+    expect_read(REG_CONTROL, 32'h0);
+    expect_read(REG_SCRATCH, 32'h5EED_0001);
+    control_write(32'h0000_000F);
+
+    // filter copy cleared
+    for (int k = 0; k < 16; k++) push_write(k % NUM_PORTS, early[k], 1'b0, 2);
+    wait_ingress_taken();
+    drain();
+    check_counters();
+
+    // second reset between beats
+    for (int k = 0; k < 150; k++) begin
+      for (int p = 0; p < NUM_PORTS; p++) push_write(p, fresh_line(rand_range(0, NUM_SLICES - 1)), 1'b0, 0, rand_range(0, 1));
+    end
+    for (int k = 0; k < 100; k++) push_notice(1'b1, fresh_line(k % NUM_SLICES), 1);
+    wait_cycles(rand_range(60, 120));
+    n = 0;
+    while (!((ig_rec[0] >= 0) + (ig_rec[1] >= 0) + (ig_rec[2] >= 0) + (ig_rec[3] >= 0) >= 2)) begin
+      @(posedge clk);
+      n++;
+      if (n > 1000) begin
+        fail("bench: no two ports between beats at once");
+        break;
+      end
+    end
+    info($sformatf("second core reset with ports between beats: %b%b%b%b", ig_rec[3] >= 0, ig_rec[2] >= 0, ig_rec[1] >= 0, ig_rec[0] >= 0));
+    core_reset();
+    wait_init();
+    control_write(32'h0000_000F);
+    wait_ingress_taken();
+    drain();
+    check_counters();
+
+    // read after initialization, all phases
+    for (int k = 0; k < 9; k++) begin
+      core_reset(RESET_CYCLES + k);
+      wait_init();
+      expect_read(REG_CONTROL, 32'h0);
+    end
+  endtask
+
+  // APB reset in mid-traffic
+  task automatic test_apb_reset();
+    control_write(32'h0000_000F);
+    scratch_write(32'h1234_5678);
+    for (int k = 0; k < 400; k++) begin
+      for (int p = 0; p < NUM_PORTS; p++) push_write(p, fresh_line(rand_range(0, NUM_SLICES - 1)), rand_range(0, 9) == 0);
+    end
+    for (int k = 0; k < 300; k++) push_notice(1'b1, fresh_line(k % NUM_SLICES), 1);
+    wait_cycles(150);
+
+    // read in flight at reset
+    background_read(REG_COH_WRITES);
+    wait_apb_access_phase();
+    @(negedge apb_clk);
+    apb_rst_n = 1'b0;
+    wait_background();
+    info($sformatf("read in flight at the APB reset %s", bg_aborted ? "was abandoned" : "ended before the reset"));
+    repeat (3) @(negedge apb_clk);
+    @(posedge apb_clk);
+    #(1.0);
+    apb_rst_n = 1'b1;
+    scratch_value = '0;
+
+    // first cycle after reset
+    expect_read(REG_CONTROL, 32'h0000_000F);
+    expect_read(REG_SCRATCH, 32'h0);
+    scratch_write(32'hA5A5_5A5A);
+    expect_read(REG_SCRATCH, 32'hA5A5_5A5A);
+    wait_cycles(100);
+
+    // reset with the bus idle
+    @(negedge apb_clk);
+    apb_rst_n = 1'b0;
+    repeat (2) @(negedge apb_clk);
+    @(posedge apb_clk);
+    #(1.0);
+    apb_rst_n = 1'b1;
+    expect_read(REG_SCRATCH, 32'h0);
+    expect_read(REG_ID, ID_EXPECTED);
+    wait_ingress_taken();
+  endtask
+
+  // shared conflict-table pool
+  task automatic test_ct_pool();
+    int held;
+    real mean;
+    logic [39:0] filled [NUM_SLICES][$];
+    logic [39:0] extra [NUM_SLICES];
+
+    cpl_hold[2] = 1'b1;
+    stall_ok = 1'b1;
+    clear_accept_times();
+    for (int k = 0; k < CONFLICT_ENTRIES + LINE_SLOTS + 8; k++) push_write(1, fresh_line(2));
+    for (int k = 0; k < 300; k++) push_write(0, fresh_line(0));
+    wait_cycles(400);
+    held = slice_held(2);
+    info($sformatf("slice 2 holds %0d coherent writes with completions held", held));
+    if (held != CONFLICT_ENTRIES) fail($sformatf("slice 2 stopped at %0d coherent writes in flight, expected %0d", held, CONFLICT_ENTRIES));
+    if (ig_queue[1].size() > 0 && ig_ready[1] !== 1'b0) fail("port 1 still ready with its slots full");
+    mean = mean_interval(0, 10);
+    info($sformatf("port 0 to slice 0 meanwhile: mean interval %0.3f cycles", mean));
+    if (mean > 2.0) fail($sformatf("port 0 slowed to %0.3f cycles by back-pressure in another slice", mean));
+
+    // one write per completion
+    for (int k = 0; k < 8; k++) begin
+      cpl_release[2] = 1;
+      wait_cycles(40);
+      held = slice_held(2);
+      if (held != CONFLICT_ENTRIES) fail($sformatf("after %0d single completions slice 2 holds %0d", k + 1, held));
+    end
+    cpl_hold[2] = 1'b0;
+    stall_ok = 1'b0;
+    drain();
+
+    // long completion latency
+    cpl_lat_min = 150;
+    cpl_lat_max = 200;
+    held_max[2] = 0;
+    for (int k = 0; k < 2 * CONFLICT_ENTRIES + 20; k++) push_write(1, fresh_line(2));
+    wait_ingress_taken();
+    drain();
+    info($sformatf("with completions after 150 to 200 cycles slice 2 held at most %0d", held_max[2]));
+    if (held_max[2] != CONFLICT_ENTRIES) fail($sformatf("slice 2 held at most %0d coherent writes, expected %0d", held_max[2], CONFLICT_ENTRIES));
+
+    // a match in every entry of every slice
+    control_write(32'h0000_000F);
+    cpl_lat_min = 1;
+    cpl_lat_max = 4;
+    for (int k = 0; k < CONFLICT_ENTRIES; k++) begin
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        filled[s].push_back(fresh_line(s));
+        hold_line[longint'(filled[s][k])] = 1'b1;
+        push_write(s, filled[s][k], 1'b1);
+      end
+    end
+    wait_ingress_taken();
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      wait_left(filled[s][CONFLICT_ENTRIES - 1]);
+      if (slice_held(s) != CONFLICT_ENTRIES) fail($sformatf("slice %0d holds %0d forced writes, expected %0d", s, slice_held(s), CONFLICT_ENTRIES));
+      held_rec.delete(line_index[longint'(filled[s][0])][0]);
+    end
+    for (int k = 1; k < CONFLICT_ENTRIES; k++) begin
+      for (int s = 0; s < NUM_SLICES; s++) push_write(s, filled[s][k]);
+      wait_ingress_taken();
+      for (int s = 0; s < NUM_SLICES; s++) wait_held(s, CONFLICT_ENTRIES - 1);
+    end
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      extra[s] = fresh_line(s);
+      hold_line[longint'(extra[s])] = 1'b1;
+      push_write(s, extra[s], 1'b1);
+    end
+    wait_ingress_taken();
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      wait_left(extra[s]);
+      held_rec.delete(line_index[longint'(filled[s][1])][0]);
+      wait_held(s, CONFLICT_ENTRIES - 1);
+      push_write(s, extra[s]);
+    end
+    wait_ingress_taken();
+    for (int s = 0; s < NUM_SLICES; s++) wait_left(extra[s]);
+    drain();
+    cpl_lat_min = 1;
+    cpl_lat_max = 32;
+  endtask
+
+  // notice bursts against lookups
+  // all four ports and a notice burst on one slice
+  task automatic notice_burst(int slice);
+    localparam int LOOKUP_WAIT_LIMIT = 200;
+    logic [39:0] burst [$];
+    int first_notice = notice_log.size();
+    int first_write = writes.size();
+    int share [NUM_PORTS];
+    int taken = 0;
+    longint t_from;
+    longint t_to;
+    real rate;
+
+    latency_max[slice] = 0;
+    for (int n = 0; n < 100; n++) begin
+      logic [39:0] a = fresh_line(slice);
+      push_notice(1'b1, a);
+      if (n >= 8) push_notice(1'b0, burst[n - 8]);
+      burst.push_back(a);
+    end
+    for (int k = 0; k < 100; k++) begin
+      for (int p = 0; p < NUM_PORTS; p++) push_write(p, (k % 10 == 5) ? burst[k + p] : fresh_line(slice));
+    end
+    wait_ingress_taken();
+    wait_notices_taken();
+
+    // rate while both notices and headers wait
+    t_from = notice_log[first_notice + 10].t;
+    t_to = min2(notice_log[notice_log.size() - 1].t, writes[writes.size() - 1].t_first) - 10;
+    for (int p = 0; p < NUM_PORTS; p++) share[p] = 0;
+    for (int i = first_write; i < writes.size(); i++) begin
+      if (writes[i].t_first >= t_from && writes[i].t_first <= t_to) begin
+        share[writes[i].port]++;
+        taken++;
+      end
+    end
+    rate = real'(taken) / real'(t_to - t_from + 1);
+    drain();
+    info($sformatf("notice burst in slice %0d: %0.3f writes a cycle from edge %0d to %0d, ports %0d %0d %0d %0d, longest latency %0d",
+                   slice, rate, t_from, t_to, share[0], share[1], share[2], share[3], latency_max[slice]));
+    if (rate < 0.45) fail($sformatf("slice %0d took %0.3f writes a cycle under a notice burst, below two lookups per read-modify-write", slice, rate));
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (share[p] * 5 < taken) fail($sformatf("port %0d got %0d of %0d lookups in slice %0d under the notice burst", p, share[p], taken, slice));
+    end
+    if (latency_max[slice] > LOOKUP_WAIT_LIMIT)
+      fail($sformatf("lookups in slice %0d waited up to %0d cycles behind the notice burst", slice, latency_max[slice]));
+  endtask
+
+  task automatic test_sram_port();
+    logic [39:0] burst [$];
+    real worst;
+
+    control_write(32'h0000_000F);
+    notice_burst(1);
+    notice_burst(0);
+
+    // burst beside other slices
+    clear_accept_times();
+    burst.delete();
+    for (int n = 0; n < 200; n++) begin
+      logic [39:0] a = fresh_line(1);
+      push_notice(1'b1, a);
+      if (n >= 8) push_notice(1'b0, burst[n - 8]);
+      burst.push_back(a);
+    end
+    for (int k = 0; k < 200; k++) begin
+      for (int p = 0; p < NUM_PORTS; p++) push_write(p, fresh_line((p + k) % 3 == 0 ? 0 : (p + k) % 3 + 1));
+    end
+    wait_ingress_taken();
+    report_intervals("notice burst in slice 1, writes elsewhere", 20, worst);
+  endtask
+
+  // lookups and notices to one set
+  task automatic test_notice_order();
+    int probes = 0;
+    int seen = 0;
+    logic [39:0] probe [$];
+    logic [39:0] nine [9];
+    logic [39:0] load [$];
+    int x;
+    int n;
+
+    control_write(32'h0000_000F);
+
+    // lookup and allocation, all offsets
+    for (int off = -8; off <= 8; off++) begin
+      int s = (off + 8) % NUM_SLICES;
+      int set = rand_range(0, SETS - 1);
+      logic [39:0] looked = fresh_line(s, set);
+      logic [39:0] cached = fresh_line(s, set);
+      longint base = cycle + 20;
+      push_notice(1'b1, cached, 0, base);
+      push_write(0, looked, 1'b0, 0, 0, base + off);
+      wait_cycles(60);
+      push_write(1, cached, 1'b0, 0, 0, 0, 1'b1);
+      push_write(2, looked, 1'b0, 0, 0, 0, 1'b1);
+      wait_cycles(40);
+    end
+
+    // two notices back to back
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      int set = rand_range(0, SETS - 1);
+      logic [39:0] first = fresh_line(s, set);
+      logic [39:0] second = fresh_line(s, set);
+      logic [39:0] third = fresh_line(s, set);
+      push_notice(1'b1, first);
+      push_notice(1'b1, second);
+      wait_notices_taken();
+      wait_cycles(10);
+      push_write(s, first);
+      push_write((s + 1) % NUM_PORTS, second);
+      wait_ingress_taken();
+      wait_cycles(40);
+      push_notice(1'b0, first);
+      push_notice(1'b0, second);
+      push_notice(1'b1, third);
+      push_notice(1'b0, third);
+      wait_notices_taken();
+      wait_cycles(10);
+      push_write(s, first);
+      push_write((s + 1) % NUM_PORTS, second);
+      push_write((s + 2) % NUM_PORTS, third);
+      wait_ingress_taken();
+      wait_cycles(40);
+    end
+
+    // nine allocations, nine evictions
+    x = rand_range(0, SETS - 1);
+    for (int k = 0; k < 9; k++) begin
+      nine[k] = fresh_line(3, x);
+      push_notice(1'b1, nine[k]);
+    end
+    wait_notices_taken();
+    wait_cycles(10);
+    for (int k = 0; k < 9; k++) push_write(k % NUM_PORTS, nine[k]);
+    push_write(1, fresh_line(3, x));
+    wait_ingress_taken();
+    wait_cycles(80);
+    for (int k = 8; k >= 0; k--) push_notice(1'b0, nine[k]);
+    wait_notices_taken();
+    wait_cycles(10);
+    push_write(2, nine[0]);
+    push_write(3, nine[8]);
+    push_write(0, fresh_line(3, x));
+    wait_ingress_taken();
+    drain();
+
+    // eviction under lookup load
+    cpl_lat_min = 1;
+    cpl_lat_max = 4;
+    for (int k = 0; k < 64; k++) begin
+      load.push_back(fresh_line(2));
+      push_notice(1'b1, load[k]);
+    end
+    wait_notices_taken();
+    wait_cycles(20);
+    for (int k = 0; k < 300; k++) begin
+      for (int p = 1; p < NUM_PORTS; p++) push_write(p, load[rand_range(0, 63)]);
+    end
+    wait_cycles(40);
+    for (int round = 0; round < 6; round++) begin
+      logic [39:0] evicted = fresh_line(2);
+      push_notice(1'b1, evicted);
+      wait_notices_taken();
+      wait_cycles(30);
+      push_notice(1'b0, evicted);
+      wait_notices_taken();
+      push_write(0, evicted, 1'b0, 0, 0, last_notice_edge() + VIS_DECISION - 1);
+      wait_cycles(30);
+    end
+    wait_ingress_taken();
+    drain();
+    cpl_lat_min = 1;
+    cpl_lat_max = 32;
+
+    // queue near full
+    for (int round = 0; round < 8; round++) begin
+      for (int k = 0; k < 30; k++) begin
+        logic [39:0] a = fresh_line(3, rand_range(0, 127));
+        push_notice(1'b1, a);
+        push_notice(1'b0, a);
+      end
+      probe.push_back(fresh_line(3, 128 + round));
+      probe.push_back(fresh_line(3, 128 + round));
+      push_notice(1'b1, probe[2 * round]);
+      push_notice(1'b1, probe[2 * round + 1]);
+      probes += 2;
+    end
+    n = 0;
+    while (seen < probes) begin
+      @(posedge clk);
+      for (int k = notice_log.size() - 1; k >= 0 && k >= notice_log.size() - 4; k--) begin
+        if (seen < probes && notice_log[k].addr == probe[seen] && notice_log[k].alloc) begin
+          push_write(seen % NUM_PORTS, probe[seen], 1'b0, 0, 0, notice_log[k].t + VIS_DECISION - 1);
+          seen++;
+        end
+      end
+      n++;
+      if (n > 20000) begin
+        fail("bench: probe notices were not taken");
+        break;
+      end
+    end
+    wait_notices_taken();
+    wait_ingress_taken();
+  endtask
+
+  // stale memory decisions
+  task automatic test_stale_memory();
+    int offsets [10] = '{-2, 0, 2, 4, 6, 8, 10, 14, 20, 40};
+    logic [39:0] line;
+
+    control_write(32'h0000_000F);
+    foreach (offsets[k]) begin
+      longint base;
+      use_up_credits(0);
+      line = fresh_line(1 + k % 3);
+      base = cycle + 10;
+      push_write(1, line, 1'b0, 0, 0, base, 1'b1);
+      push_notice(1'b1, line, 0, base + offsets[k]);
+      wait_cycles(70);
+      credit_hold[0] = 1'b0;
+      wait_cycles(60);
+      info($sformatf("allocation %0d cycles after the write: %s, coherent %b", offsets[k],
+                     describe(line_index[longint'(line)][0]), writes[line_index[longint'(line)][0]].coherent));
+    end
+    drain();
+
+    // revokes from every port in every slice
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        longint base;
+        use_up_credits(p / 2);
+        line = fresh_line(s);
+        hold_line[longint'(line)] = 1'b1;
+        base = cycle + 10;
+        push_write(p, line, 1'b0, 0, 0, base, 1'b1);
+        push_notice(1'b1, line, 0, base + 2 * VIS_EGRESS);
+        wait_cycles(60);
+        credit_hold[p / 2] = 1'b0;
+        wait_left(line);
+        if (!writes[last_write_of(line)].coherent) fail($sformatf("%s was not revoked", describe(last_write_of(line))));
+
+        // the revoked write stays in flight until its completion
+        push_write((p + 1) % NUM_PORTS, line);
+        wait_ingress_taken();
+        wait_left(line);
+        held_rec.delete(line_index[longint'(line)][0]);
+      end
+    end
+    drain();
+
+    // tracker full
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      use_up_credits(1);
+      for (int k = 0; k < TRACKER_ENTRIES + 4; k++) push_write(3, fresh_line(s), 1'b0, 0, 0, 0, 1'b1);
+      wait_ingress_taken();
+      wait_cycles(60);
+      credit_hold[1] = 1'b0;
+      drain();
+    end
+
+    // allocation after leaving
+    line = fresh_line(2);
+    push_write(2, line);
+    drain();
+    push_notice(1'b1, line);
+    wait_notices_taken();
+  endtask
+
+  // overflow and parity injection
+  task automatic test_overflow_parity();
+    logic [39:0] lines [10];
+    logic [39:0] parity_line;
+    logic [39:0] second;
+    int x = rand_range(0, SETS - 1);
+    int x_sat = (x + 17) % SETS;
+    int y = rand_range(0, SETS - 1);
+    int y_evict = (y + 33) % SETS;
+
+    control_write(32'h0000_000F);
+
+    // ten allocations, eight ways
+    for (int k = 0; k < 10; k++) begin
+      lines[k] = fresh_line(2, x);
+      push_notice(1'b1, lines[k]);
+    end
+    wait_notices_taken();
+    wait_cycles(10);
+    push_write(0, lines[9]);
+    push_write(1, lines[0]);
+    push_write(2, fresh_line(2, x));
+    wait_ingress_taken();
+    wait_cycles(60);
+
+    // unmatched evictions
+    push_notice(1'b0, lines[9]);
+    push_notice(1'b0, lines[8]);
+    wait_notices_taken();
+    wait_cycles(10);
+    push_write(3, fresh_line(2, x));
+    push_write(0, lines[9]);
+    wait_ingress_taken();
+    wait_cycles(60);
+    for (int k = 0; k < 8; k++) push_notice(1'b0, lines[k]);
+    wait_notices_taken();
+    wait_cycles(10);
+    push_write(1, lines[0]);
+    wait_ingress_taken();
+    wait_cycles(60);
+
+    // overflow in every slice, duplicate into a full set
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      int set = rand_range(0, SETS - 1);
+      logic [39:0] full_set [9];
+      for (int k = 0; k < 9; k++) begin
+        full_set[k] = fresh_line(slice, set);
+        push_notice(1'b1, full_set[k]);
+      end
+      push_notice(1'b1, full_set[3]);
+      push_notice(1'b0, full_set[8]);
+      wait_notices_taken();
+      wait_cycles(10);
+      push_write(slice, full_set[3]);
+      push_write((slice + 1) % NUM_PORTS, fresh_line(slice, set));
+      wait_ingress_taken();
+      wait_cycles(40);
+    end
+
+    // saturation until reset
+    for (int k = 0; k < 17; k++) push_notice(1'b1, fresh_line(2, x_sat));
+    for (int k = 0; k < 9; k++) push_notice(1'b0, fresh_line(2, x_sat));
+    wait_notices_taken();
+    wait_cycles(10);
+    push_write(2, fresh_line(2, x_sat));
+    wait_ingress_taken();
+    drain();
+
+    // bad-parity way
+    control_write(32'h0000_002F);
+    wait_cycles(20);
+    parity_line = fresh_line(1, y);
+    push_notice(1'b1, parity_line);
+    wait_notices_taken();
+    wait_cycles(INJECT_GUARD + 20);
+    control_write(32'h0000_000F);
+    wait_cycles(20);
+    push_write(0, parity_line);
+    push_write(1, fresh_line(1, y));
+    wait_ingress_taken();
+    wait_cycles(60);
+    push_notice(1'b0, parity_line);
+    second = fresh_line(1, y);
+    push_notice(1'b1, second);
+    wait_notices_taken();
+    wait_cycles(10);
+    push_write(2, second);
+    wait_ingress_taken();
+    wait_cycles(60);
+    push_notice(1'b0, second);
+    wait_notices_taken();
+    wait_cycles(10);
+    push_write(3, fresh_line(1, y));
+    wait_ingress_taken();
+
+    // eviction under injection
+    second = fresh_line(1, y_evict);
+    push_notice(1'b1, second);
+    wait_notices_taken();
+    wait_cycles(INJECT_GUARD + 20);
+    control_write(32'h0000_002F);
+    wait_cycles(20);
+    push_notice(1'b0, second);
+    wait_notices_taken();
+    wait_cycles(INJECT_GUARD + 20);
+    control_write(32'h0000_000F);
+    wait_cycles(20);
+    push_write(0, second);
+    push_write(1, fresh_line(1, y_evict));
+    wait_ingress_taken();
+    drain();
+    check_counters();
+
+    // reset clears the filter
+    core_reset();
+    wait_init();
+    control_write(32'h0000_000F);
+    push_write(0, fresh_line(2, x_sat), 1'b0, 2);
+    push_write(1, fresh_line(1, y), 1'b0, 2);
+    push_write(2, fresh_line(1, y_evict), 1'b0, 2);
+    wait_ingress_taken();
+  endtask
+
+  // protocol errors and registers
+  task automatic test_errors_regs();
+    logic [11:0] unmapped [8] = '{12'h00C, 12'h02C, 12'h030, 12'h100, 12'h7FC, 12'h804, 12'h808, 12'hFFC};
+    logic [11:0] counters [7] = '{REG_MEM_WRITES, REG_COH_WRITES, REG_OVERFLOW_EVENTS, REG_PARITY_ERRORS,
+                                   REG_NOTICE_ERRORS, REG_INGRESS_ERRORS, REG_CPL_ERRORS};
+    logic [39:0] line;
+    logic [7:0] trk;
+    int lines_before;
+    completion_t c;
+
+    // registers
+    expect_write(REG_ID, 32'hFFFF_FFFF);
+    expect_read(REG_ID, ID_EXPECTED);
+    control_write(32'h0000_00A5);
+    expect_read(REG_CONTROL, 32'h0000_00A5);
+    control_write(32'h0000_005A);
+    expect_read(REG_CONTROL, 32'h0000_005A);
+    control_write(32'h0000_0000);
+    expect_read(REG_CONTROL, 32'h0);
+    expect_write(REG_STATUS, 32'h0);
+    expect_read(REG_STATUS, 32'h1, 32'h1);
+    foreach (counters[k]) begin
+      expect_read(counters[k], 32'h0);
+      expect_write(counters[k], 32'hFFFF_FFFF);
+      expect_read(counters[k], 32'h0);
+    end
+    scratch_write(32'hFFFF_FFFF);
+    expect_read(REG_SCRATCH, 32'hFFFF_FFFF);
+    scratch_write(32'h0000_0000);
+    expect_read(REG_SCRATCH, 32'h0);
+    scratch_write(32'h1234_5678);
+    foreach (unmapped[k]) begin
+      expect_error(1'b0, unmapped[k]);
+      expect_error(1'b1, unmapped[k]);
+    end
+    expect_read(REG_SCRATCH, 32'h1234_5678);
+    expect_read(REG_CONTROL, 32'h0);
+    control_write(32'h0000_000F);
+    wait_cycles(INJECT_GUARD);
+
+    // framing errors
+    for (int p = 0; p < NUM_PORTS; p++) push_orphan(p);
+    push_write(2, fresh_line(3), 1'b0, 0, 0, 0, 1'b0, 1'b1);
+    push_write(2, fresh_line(0));
+    push_write(0, fresh_line(1), 1'b0, 0, 3);
+    push_orphan(0);
+    push_write(0, fresh_line(2));
+
+    // notice errors
+    line = fresh_line(0);
+    push_notice(1'b1, line);
+    push_notice(1'b1, line);
+    push_notice(1'b0, fresh_line(0));
+    push_notice(1'b0, line);
+    push_notice(1'b0, line);
+    wait_notices_taken();
+    wait_ingress_taken();
+    drain();
+
+    // stray completions
+    c.due = 0;
+    c.rec = -1;
+    c.trk = {2'd0, 6'd5};
+    cpl_pending.push_back(c);
+    c.trk = {2'd3, 6'd40};
+    cpl_pending.push_back(c);
+    c.trk = {2'd1, 6'd50};
+    cpl_pending.push_back(c);
+    c.trk = {2'd2, 6'd1};
+    cpl_pending.push_back(c);
+    c.trk = {2'd2, 6'd2};
+    cpl_pending.push_back(c);
+    wait_cycles(20);
+
+    // duplicate completion
+    push_write(1, fresh_line(1), 1'b1);
+    drain();
+    trk = writes[writes.size() - 1].trk;
+    c.trk = trk;
+    cpl_pending.push_back(c);
+    wait_cycles(20);
+
+    // credits beyond the maximum
+    credit_extra[0] = 3;
+    wait_cycles(10);
+    credit_hold[0] = 1'b1;
+    lines_before = eg_lines[0];
+    for (int k = 0; k < EGRESS_CREDITS + 4; k++) push_write(k % 2, fresh_line(k % NUM_SLICES), 1'b1);
+    wait_cycles(120);
+    info($sformatf("egress 0 sent %0d lines on %0d credits", eg_lines[0] - lines_before, EGRESS_CREDITS));
+    if (eg_lines[0] - lines_before != EGRESS_CREDITS)
+      fail($sformatf("egress 0 sent %0d lines on %0d credits", eg_lines[0] - lines_before, EGRESS_CREDITS));
+    credit_hold[0] = 1'b0;
+    wait_ingress_taken();
+  endtask
+
+  // writes to one line
+  task automatic test_same_line();
+    logic [39:0] line;
+    logic [39:0] shared [4];
+    longint base;
+    int memory_lines;
+
+    control_write(32'h0000_000F);
+
+    // one port, first held
+    use_up_credits(0);
+    line = fresh_line(1);
+    push_write(0, line, 1'b0, 0, 0, 0, 1'b1);
+    push_write(0, line, 1'b0, 0, 0, 0, 1'b1);
+    wait_ingress_taken();
+    wait_cycles(40);
+    credit_hold[0] = 1'b0;
+    wait_cycles(40);
+    use_up_credits(0);
+    line = fresh_line(2);
+    for (int k = 0; k < 3; k++) push_write(1, line, 1'b0, 0, 0, 0, 1'b1);
+    wait_ingress_taken();
+    wait_cycles(40);
+    credit_hold[0] = 1'b0;
+    wait_cycles(40);
+
+    // forced write in flight
+    cpl_hold[3] = 1'b1;
+    line = fresh_line(3);
+    push_write(2, line, 1'b1, 0, 0, 0, 1'b1);
+    push_write(2, line, 1'b0, 0, 0, 0, 1'b1);
+    wait_cycles(80);
+    cpl_hold[3] = 1'b0;
+    drain();
+
+    // four ports on one line
+    for (int stagger = 0; stagger < 2; stagger++) begin
+      use_up_credits(0);
+      use_up_credits(1);
+      line = fresh_line(1 + stagger);
+      base = cycle + 10;
+      for (int p = 0; p < NUM_PORTS; p++) push_write(p, line, 1'b0, 0, 0, base + stagger * p, 1'b1);
+      wait_cycles(60);
+      credit_hold = '{default: 1'b0};
+      drain();
+      memory_lines = 0;
+      for (int k = 0; k < line_index[longint'(line)].size(); k++) begin
+        if (writes[line_index[longint'(line)][k]].trk[5:0] >= TRACKER_BASE) memory_lines++;
+      end
+      info($sformatf("four writes to one line %s: %0d took the memory path", stagger ? "one cycle apart" : "in one cycle", memory_lines));
+      if (memory_lines > 1) fail("more than one write to one line took the memory path while the others were in flight");
+    end
+
+    // memory again after completion
+    line = fresh_line(2);
+    push_write(3, line, 1'b1);
+    drain();
+    push_write(2, line, 1'b0, 0, 0, 0, 1'b1);
+    drain();
+
+    // shared lines at full rate
+    for (int s = 0; s < NUM_SLICES; s++) shared[s] = fresh_line(s);
+    for (int k = 0; k < 200; k++) begin
+      for (int p = 0; p < NUM_PORTS; p++) push_write(p, shared[(k + p) % NUM_SLICES]);
+    end
+    wait_ingress_taken();
+  endtask
+
+  // plusargs, clocks and run
+  initial begin
+    real half;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      ig_state[p] = IG_IDLE;
+      ig_wait[p] = 0;
+      ig_rec[p] = -1;
+      ig_orphan[p] = 1'b0;
+      lines_in[p] = 0;
+      ig_hdr[p] = '0;
+      ig_data[p] = '0;
+    end
+    ig_valid = '0;
+    ig_last = '0;
+    for (int e = 0; e < NUM_EGRESS; e++) begin
+      eg_credits[e] = EGRESS_CREDITS;
+      credit_hold[e] = 1'b0;
+      credit_extra[e] = 0;
+      eg_lines[e] = 0;
+    end
+    eg_credit = '0;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      held_count[s] = 0;
+      held_max[s] = 0;
+      latency_max[s] = 0;
+      cpl_release[s] = 0;
+    end
+    for (int k = 0; k < 256; k++) begin
+      id_holder[k] = -1;
+      id_free_edge[k] = -1000;
+    end
+    for (int k = 0; k < 3; k++) verdicts[k] = 0;
+    filter_clear();
+    upd_valid = 1'b0;
+    upd_alloc = 1'b0;
+    upd_addr = '0;
+    cpl_valid = '0;
+    cpl_id = '0;
+    apb_paddr = '0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_pwdata = '0;
+    scan_en = 1'b0;
+    scan_in = '0;
+
+    if (iwa_pkg::CT_ENTRIES != CONFLICT_ENTRIES || iwa_pkg::MT_ENTRIES != TRACKER_ENTRIES || iwa_pkg::MT_BASE != TRACKER_BASE ||
+        iwa_pkg::EG_CREDITS != EGRESS_CREDITS || iwa_pkg::SLOTS != LINE_SLOTS || iwa_pkg::ID_VALUE != ID_EXPECTED)
+      fail("the package sizes differ from the specification");
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("max_cycles=%d", max_cycles));
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    trace_rule = $test$plusargs("trace_rule");
+    x_all = $test$plusargs("x_all");
+    rng_state = rng_state ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);
+    for (int k = 0; k < 8; k++) void'(rand32());
+    half = $floor(clk_period_ns * 500.0) / 1000.0;
+    clk_high_ns = half;
+    clk_low_ns = clk_period_ns - half;
+    info($sformatf("test %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period_ns));
+
+    fork
+      forever begin
+        #(clk_low_ns) clk = 1'b1;
+        #(clk_high_ns) clk = 1'b0;
+      end
+      begin
+        #(APB_PHASE_NS);
+        forever begin
+          #(APB_HALF_NS) apb_clk = 1'b1;
+          #(APB_HALF_NS) apb_clk = 1'b0;
+        end
+      end
+    join_none
+
+    boot();
+    case (test_name)
+      "workload": test_workload();
+      "filter_off": test_filter_off();
+      "core_reset": test_core_reset();
+      "apb_reset": test_apb_reset();
+      "ct_pool": test_ct_pool();
+      "sram_port": test_sram_port();
+      "notice_order": test_notice_order();
+      "stale_memory": test_stale_memory();
+      "overflow_parity": test_overflow_parity();
+      "errors_regs": test_errors_regs();
+      "same_line": test_same_line();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    drain();
+    check_counters();
+    end_run();
+  end
+
+endmodule
