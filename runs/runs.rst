@@ -1,0 +1,82 @@
+Runs
+====
+
+Each row is one layout run of one level.
+Setup is at SS with 5% OCV and 35 ps of uncertainty, hold at FF, in the
+functional mode; overflow counts global-route edges, DRC the router's
+markers, and area the standard-cell area in um2 without macros.
+A record of each run that decided something is named in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - place-01
+     - iwa_slice
+     - placement
+     - -23.8
+     - -23.8
+     - +6.4
+     - 0
+     - not routed
+     - 2,502 at synthesis
+     - ``place-01.rst``
+   * - place-01
+     - iwa_commit
+     - placement
+     - +8.9
+     - 0
+     - +0.8
+     - 74
+     - not routed
+     - 6,034 at synthesis
+     - ``place-01.rst``
+   * - place-01
+     - iwa
+     - placement
+     - -139.0
+     - -2,141
+     - +5.3
+     - 138
+     - not routed
+     - 1,851 at synthesis
+     - ``place-01.rst``
+   * - route-01
+     - iwa_slice
+     - GDS
+     - +57.6
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 5,875 with macros
+     - ``route-01.rst``
+   * - route-01
+     - iwa_commit
+     - GDS
+     - +28.6
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 12,073 with macros
+     - ``route-01.rst``
+   * - route-01
+     - iwa
+     - GDS
+     - -46.3
+     - -88.2
+     - +6.5
+     - 82
+     - 0
+     - partitions counted as macros
+     - ``route-01.rst``
