@@ -28,8 +28,9 @@ A later change to the architecture is reviewed in the same way.
      - serious
      - A second completion lane (``cpl_valid[1:0]``, ``cpl_id[15:0]``).
        Each slice frees two entries a cycle.
-     - Workload run with filtering disabled and all four ports at full rate,
-       with ``write_interval_cycles`` at most 2.0.
+     - Run filter_off: filtering disabled, all four ports at full rate,
+       slowest port's write interval at most 2.0 cycles, and both completion
+       lanes used in one cycle.
    * - 2
      - With the conflict table split by port, one port writing a single hot
        line stops at its ninth write while 24 entries are free.
@@ -39,9 +40,11 @@ A later change to the architecture is reviewed in the same way.
      - serious
      - One pool of CT_ENTRIES admission credits per slice, shared by the
        ports, with in-order admission per port and work-conserving egress.
-     - Deadlock check of the message model with the shared pool.
-       Testbench run of one port into one slice, all coherent, with a long
-       completion delay, which back-pressures only at CT_ENTRIES in flight.
+     - Message model: freedom from deadlock with the shared admission pool,
+       and the admission credit invariant.
+       Run ct_pool: one port into one slice, all coherent, with completions
+       held and then 150 to 200 cycles late, back-pressures at exactly
+       CT_ENTRIES in flight while another port keeps its rate.
    * - 3
      - A run of notices to one slice keeps its queue above half full.
        Each notice takes two port cycles and wins every arbitration, so all
@@ -51,9 +54,12 @@ A later change to the architecture is reviewed in the same way.
        cycles.
        The full rate is stated for notices up to one every two cycles over
        the block.
-     - Workload run with notices at that rate.
-       Directed run with a notice burst to one slice and an assertion on the
-       longest lookup wait.
+     - Pipeline model: bounded lookup wait (the head of the input FIFO waits
+       at most 2 cycles for the port).
+       Run workload, with notices at that rate.
+       Run sram_port: notice bursts to one slice with all four ports
+       writing, at least 0.45 lookups a cycle, every port at least a fifth of
+       them, and a bound on the longest lookup wait.
    * - 4
      - A notice reads its set at r and writes it at r + 2, leaving the bypass
        early.
@@ -64,9 +70,10 @@ A later change to the architecture is reviewed in the same way.
      - The write follows its read in the next cycle, so a notice holds the
        port for two consecutive cycles.
        A notice stays in S3's compare until its write has been taken.
-     - Pipeline model with that slot.
-       Directed runs with a lookup and an allocation to one set in adjacent
-       cycles, and with two notices to one set back to back.
+     - Pipeline model: a decision never misses a notice it must honour
+       (V_d = 4), with the read-modify-write slot as built.
+       Run notice_order: a lookup and an allocation to one set at offsets of
+       -8 to +8 cycles, and two notices to one set back to back.
    * - 5
      - S0 is a single register and admission credits count only table
        entries.
@@ -75,9 +82,10 @@ A later change to the architecture is reviewed in the same way.
      - serious
      - A slice input FIFO with its own credits in the crossbar, sized for the
        credit loop and the longest wait for the port.
-     - Directed run streaming headers into a slice whose notice queue is over
-       half full, with a scoreboard that counts each write and an assertion
-       on FIFO overflow.
+     - Pipeline model: no lost lookup (admission credit invariant).
+       Run sram_port streams headers into a slice under a notice burst, and
+       the scoreboard fails on a lost or repeated write.
+       The bench has no assertion on the input FIFO itself.
    * - 6
      - A write decided for memory at t waits tens of cycles behind older
        lines or egress credits.
@@ -89,10 +97,11 @@ A later change to the architecture is reviewed in the same way.
        An allocation that matches it revokes the decision in the commit
        unit, and V in the notice visibility contract is counted to the
        egress edge.
-     - Message-model property that no write reaches memory while its line
-       can be cached.
-       Directed run with a memory decision, then an allocation for the line
-       during an egress credit stall, after which the line leaves coherent.
+     - Message model: no write reaches memory while the line can be cached.
+       Pipeline model: stale memory decisions are revoked by a+4.
+       Run stale_memory: a memory decision, then an allocation for its line
+       during an egress credit stall, at offsets of -2 to 40 cycles, from
+       every port into every slice, and with the tracker full.
    * - 7
      - With one free entry in a notice queue, two notices to that slice are
        accepted in consecutive cycles.
@@ -101,9 +110,12 @@ A later change to the architecture is reviewed in the same way.
      - serious
      - ``upd_ready`` is high only while each slice's queue has room for all
        notices already accepted toward it.
-     - Directed run with the queues near full and back-to-back notices to
-       one slice, with an assertion that an accepted notice reaches its
-       queue within the stated cycles.
+     - Pipeline model: no lost notice, with an assertion that an accepted
+       notice always finds room in its queue, including one held in the
+       update router's registers.
+       Run notice_order, queue-near-full case, whose writes are decided at
+       the visibility bound after each accepted notice.
+       The bench does not time a notice from the pins to its queue.
    * - 8
      - A core reset alone arrives after the first beat of a write.
        The root-port stack holds the second beat through the reset, the beat
@@ -113,8 +125,9 @@ A later change to the architecture is reviewed in the same way.
      - ``igP_last`` marks the second beat.
        A second beat without a first one after reset is dropped and counted
        in INGRESS_ERRORS.
-     - Core reset alone between the two beats of a write in mid-traffic,
-       with the traffic after it checked.
+     - Run core_reset: a core reset alone in mid-traffic with a write split
+       across it, and a second one with ports between the two beats, with
+       the traffic after each checked.
    * - 9
      - The commit unit does not fit its first outline of 73 x 180 um.
        Its order queues alone hold about 9,300 flops (3,400 um2 at
@@ -123,10 +136,11 @@ A later change to the architecture is reviewed in the same way.
      - serious
      - Partitions sized from flop counts, with queue entries clock-gated
        instead of held by multiplexers.
-       The outline is now 448 x 224 um (Design plan, section Floorplan).
-     - First synthesis cell and flop counts per level, the floorplan
-       recomputed from them, and the utilization and outline check at
-       placement.
+       The outline is now 462.528 x 231.438 um (Design plan, section
+       Floorplan).
+     - First synthesis: 13,538 flops and 32,887 cells in the commit unit.
+       Floorplan check at run place-01: placed utilization 42.8%.
+       Run route-01: routed utilization 44.7%, outline 2.00:1.
    * - 10
      - With slice supply pins on M6 and an abstract that blocks whole
        layers, about 1,000 eastbound wires must pass through the 12 um north
@@ -134,8 +148,11 @@ A later change to the architecture is reviewed in the same way.
      - serious, minor with an exact abstract
      - Slice supply pins on M5, abstracts written with the exact shapes of
        pins and straps, and M6 over the slices left to the top.
-     - Slice abstract inspected for M6 obstructions, top global route
-       without overflow, and the layout picture.
+     - Not met yet.
+       Run route-01 left 82 global-route overflow edges at the top, in the
+       north channel over ingress ports 1 and 2, where pin registers were
+       placed away from their pins.
+       Detailed routing ended with no DRC marker.
    * - 11
      - The top's 2.0% of IR drop needs a fine feed over the commit unit,
        where the regfiles alone give about 4.9 W/mm2.
@@ -145,8 +162,12 @@ A later change to the architecture is reviewed in the same way.
        unit.
        The pitch is 30 um over the whole die (Design plan, section Bump
        pitch).
-     - Top-level IR run with those sites as sources, and the script that
-       adds the levels' drops.
+     - Not covered yet.
+       No IR run has been made at any level.
+
+Run same_line has no finding of its own.
+It checks that of several writes to one line in flight at most one takes the
+memory path, and that order is kept per port.
 
 The reviewers also recomputed the following and found that they hold: the
 edge pin counts, the port budgets, the window between partitions (about
@@ -156,3 +177,15 @@ at the decision, the slot reuse rule and the address split.
 Their pin counts (1,288 on the north edge and 1,228 on the east) predate the
 ``igP_last`` pins of finding 8 and the second completion lane of finding 1.
 The edges now carry 1,292 and 1,237 pins.
+
+Since then the header-to-decision latency has been measured at 6 cycles to
+the slice's output register (``make check-latency``), and clock insertion
+composed from the levels at run route-01 at 405 to 472 ps with a spread of
+67 ps.
+The protocol models later showed two behaviours that Interface now states.
+Cross-port order on one line is free (case
+``tests/cases/cross_port_line_order.txt``), and a notice can wait while
+lookups take every port cycle with its queue at most half full (case
+``tests/cases/notice_starved_by_lookups.txt``).
+Run notice_order drives evictions under lookup load in one slice, and no run
+checks cross-port order on one line.

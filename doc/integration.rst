@@ -3,7 +3,7 @@ Integration notes
 
 The inbound write accelerator is a hard block of the server I/O hub, which
 places it twice.
-Each instance is a 448 x 224 um rectangle with its own power grid up to M9.
+Each instance is a 462.528 x 231.438 um rectangle with its own power grid up to M9.
 It takes ``clk`` at its southwest corner, where the hub's clock spine taps,
 and its ingress ports on the north edge.
 Its ports and registers are specified in Interface, and its internal design,
@@ -24,7 +24,7 @@ The pin sides below are for R0.
      - Order
    * - ingress ``igP_*`` (P = 0 to 3)
      - north
-     - port 0 westmost, each port on about 112 um of the edge, port 3 above
+     - port 0 westmost, each port on about 116 um of the edge, port 3 above
        the commit unit
    * - egress ``egE_*`` (E = 0, 1)
      - east
@@ -69,8 +69,11 @@ Clocks
 
 Inside the block, insertion from the ``clk`` pin to any register or macro
 clock pin is at most 600 ps, and skew over all levels at most 100 ps.
-The measured insertion is carried in the block's Liberty views, and will be
-given by the flat clock report on the routed top of the base revision.
+Composed from the levels' own timing at run route-01, insertion at SS is 405
+to 472 ps with a spread of 67 ps.
+Flat timing was not run, and the flat clock report on the routed top of the
+base revision will replace this figure.
+The block's Liberty views carry the insertion.
 ``apb_clk`` needs no phase relation to ``clk``, since all crossings go
 through synchronizers or the dual-clock FIFOs of the APB bridge.
 
@@ -144,8 +147,13 @@ Neighbours and full rate
 
 The stated throughput of one write per port every two cycles depends on the
 neighbours' response times.
-The egress receivers' credit return and the home agent's completion delay
-bound it, as derived in Design plan, section Queue and credit sizes.
+Each egress receiver must return a credit within 8 cycles of its transfer,
+and the home agent must complete each coherent write within 32 cycles of its
+line's egress transfer.
+Each egress port holds 16 credits, which keep one line a cycle for returns
+within 12 cycles, and each slice holds 48 coherent writes, which keep the
+full rate for completions within 84 cycles.
+These figures are derived in Design plan, section Queue and credit sizes.
 Notices must follow the notice visibility contract in Interface.
 
 Power
@@ -209,21 +217,37 @@ items.
 .. list-table::
    :header-rows: 1
 
+   * - Figure measured so far
+     - Value
+     - Run
+   * - synthesized cells of the block
+     - 110,056 (4 x 16,277 + 32,887 + 12,061)
+     - first synthesis, ``make synth``
+   * - outline
+     - 462.528 x 231.438 um, 2.00:1
+     - route-01
+   * - partition utilization, routed
+     - slice 44.1%, commit unit 44.7%
+     - route-01
+   * - clock insertion and spread at SS
+     - 405 to 472 ps, 67 ps, composed from the levels
+     - route-01
+   * - write interval, four ports at full rate
+     - 2.000 cycles
+     - testbench workload run
+
+.. list-table::
+   :header-rows: 1
+
    * - Figure not measured yet
      - Run that gives it
    * - pin coordinates
      - first top-level floorplan, base revision
-   * - cell counts and areas of each level
-     - first synthesis of each level
-   * - clock insertion and skew over all levels
+   * - clock insertion and skew over all levels, flat
      - flat clock report on the routed top, base revision
    * - logic power
      - top-level sign-off power run with the testbench workload
    * - IR drop of each level and their sum
      - sign-off IR run of each level, and the script that adds them
-   * - utilization of each partition
-     - routed database of each partition
-   * - write interval at full rate
-     - testbench workload run
    * - share of instances moved by each ECO
      - the ECO's script on its routed database

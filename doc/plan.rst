@@ -32,27 +32,33 @@ Processing in 65nm CMOS, section II (Architecture).
    * - Level
      - Module
      - Instances
-     - Cells, estimate
+     - Cells
+     - Flops
      - Macros
    * - top
      - ``iwa``
      - 1
-     - 11,000 outside the partitions
+     - 12,061 outside the partitions
+     - 4,349
      - none outside the partitions
    * - filter slice
      - ``iwa_slice``
      - 4 (``u_slice0`` to ``u_slice3``)
-     - 22,000 each
+     - 16,277 each
+     - 4,398 each
      - 2 fakeram_256x128
    * - commit unit
      - ``iwa_commit``
      - 1 (``u_commit``)
-     - 19,000
+     - 32,887
+     - 13,538
      - 16 fakeregfile_64x64
 
-The cell counts are planning estimates.
-They add up to 52,000 unique and 118,000 placed cells, and the first
-synthesis counts replace them throughout this document.
+Cell and flop counts are from the first synthesis at SS (``make synth``)
+with CT_ENTRIES = 48, the top counted with its partitions as black boxes.
+The block holds 4 x 16,277 + 32,887 + 12,061 = 110,056 synthesized cells.
+Each level is planned at its synthesized size, and section Partition sizes
+explains where the counts differ from the estimates made before synthesis.
 Macros are instantiated only through the wrappers ``iwa_sram_256x128`` and
 ``iwa_regfile_64x64``, clock gates through ``iwa_clock_gate``, and
 synchronizers through ``iwa_sync`` and ``iwa_reset_sync``.
@@ -113,7 +119,7 @@ half of its NOTICE_DEPTH = 8 entries.
 Neither side can be starved.
 
 Admitted headers wait in the input FIFO (IN_FIFO_DEPTH = 8).
-The conflict table holds CT_ENTRIES coherent writes in flight, and the
+The conflict table holds CT_ENTRIES = 48 coherent writes in flight, and the
 memory-path tracker holds MT_ENTRIES = 16 memory-path writes whose lines have
 not left egress.
 
@@ -144,12 +150,15 @@ in the same cycle.
 Update router and completions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Notices are steered to slices by line-address bits 1:0.
+The update pins are registered, and a notice is steered from that register
+to its slice in the next cycle, by line-address bits 1:0.
 ``upd_ready`` is registered and is high only while every slice's notice queue
-has room for all notices already accepted toward it, so an accepted notice
-never waits outside a slice.
-Both completion lanes are steered by the slice field of the tracker id, and a
-slice takes two completions in one cycle.
+has room for all notices already accepted toward it, including those still
+in the router's registers, so an accepted notice never waits outside a slice.
+The completion pins are registered too.
+Both completion lanes are steered by the slice field of the tracker id and
+reach the slice three edges after the pins, and a slice takes two
+completions in one cycle.
 
 APB and registers
 ~~~~~~~~~~~~~~~~~
@@ -200,9 +209,12 @@ Edges are counted from the edge at which ingress accepts the header.
      - decision at the slice's output pin
 
 Header-to-decision latency runs from edge 0 to the S3 edge, which gives 5
-cycles against the bound of 7 in Interface.
-The two spare cycles are kept for a repeater stage in the crossbar or a split
-of S3, should placed timing need either.
+cycles against the bound of 7 in Interface, and 6 cycles to the slice's
+output register.
+The latency check (``make check-latency``) measures the 6 cycles to the
+output register, so one cycle is spare even counted there.
+The spare cycles are kept for a repeater stage in the crossbar or a split of
+S3, should placed timing need either.
 
 The match precomputed in S1 is completed in S3 against the entry allocated in
 the previous cycle, so back-to-back writes to one line see each other.
@@ -215,9 +227,43 @@ Each allocation that reaches a slice is therefore compared with the
 memory-path tracker, and a match sends a revoke to the commit unit.
 Tracker ids carry a generation bit internally, so a revoke that crosses a
 release is dropped.
-Note that the revoke path from a slice to the commit unit sets V in the
-notice visibility contract of Interface.
-It must meet the window between partitions without a register stage.
+Notice timing
+~~~~~~~~~~~~~
+
+Edges are counted from the edge a at which the update port takes an
+allocation notice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Allocation notice
+   * - a
+     - in the update pin register
+   * - a + 1
+     - in the update router's steering register
+   * - a + 2
+     - in the slice's input register
+   * - a + 3
+     - in the notice queue and S3's compare, and compared with the
+       memory-path tracker
+   * - a + 4
+     - honoured by the decision registered at this edge, revoke registered in
+       the commit unit
+   * - a + 5
+     - first line start that sees the revoke, so the line leaves coherent
+   * - a + 7
+     - latest egress of a memory-path line of that address started before
+       the revoke
+
+A decision registered at a + 4 honours the allocation, which meets V_d = 4 of
+the notice visibility contract in Interface with no cycle to spare.
+A line leaves egress three edges after it starts, so a memory-path line
+started at a + 4 leaves by a + 7, and V = 8 also holds with no cycle to
+spare.
+A register added anywhere on the update, revoke or line-start path breaks
+the contract, so the revoke path must meet the window between partitions
+without one.
 
 Queue and credit sizes
 ----------------------
@@ -240,7 +286,7 @@ Each resource below must hold its rate for the length of its loop.
      - 7, which is 3 for the loop and up to 4 more while read-modify-writes
        hold the port
    * - admission credits per slice
-     - CT_ENTRIES = 32
+     - CT_ENTRIES = 48
      - c + 12 cycles for a coherent write, where c is the completion's delay
        after egress
      - 0.5 (c + 12)
@@ -254,20 +300,17 @@ Each resource below must hold its rate for the length of its loop.
      - 12 cycles from first beat to the next ready
      - 6, so egress can stall for about 50 cycles
    * - egress credits per egress port
-     - EG_CREDITS = 8
+     - EG_CREDITS = 16
      - r + 4 cycles, where r is the receiver's return delay
      - r + 4
 
-Two of these conditions do not hold with the values in Interface, section
-Full-rate condition.
-With all writes coherent and completions 64 cycles after egress, a slice
-needs 0.5 x (64 + 12) = 38 admission credits, so CT_ENTRIES must be 40.
-With CT_ENTRIES = 32 the full rate holds for completions within 52 cycles.
-With egress credits returned 8 cycles after the transfer, each egress port
-needs 12 credits for one line a cycle.
-With EG_CREDITS = 8 it sends 8 lines in 12 cycles, and each port then gets a
-write every 3.0 cycles against 2.0.
-The full rate holds with 8 credits only for returns within 4 cycles.
+Interface, section Full-rate condition, bounds the neighbours so that every
+row holds.
+With each completion within 32 cycles of its line's egress transfer, a slice
+needs 0.5 x (32 + 12) = 22 admission credits, and CT_ENTRIES = 48 keeps the
+full rate for completions within 84 cycles.
+With each egress credit returned within 8 cycles, the credit loop is 12
+cycles, and 16 credits keep one line a cycle for returns within 12 cycles.
 
 Targets
 -------
@@ -379,18 +422,17 @@ Outline
 ~~~~~~~
 
 The five partitions stand in one row, four slices from the west and the
-commit unit at the east, all R0, with 12 um channels around and between them.
+commit unit at the east, all R0.
+The channels between the partitions and at the east and west edges are
+12 um wide, and those at the north and south edges 11.904 um, so that the
+partition pins land on the top's tracks.
 
-* Width: 12 + 4 x 65 + 4 x 12 + 116 + 12 = 448 um.
-* Height: 12 + 200 + 12 = 224 um, which gives 2:1.
+* Width: 12 + 4 x 64.8 + 4 x 12 + 131.328 + 12 = 462.528 um.
+* Height: 11.904 + 207.63 + 11.904 = 231.438 um.
 
-The floorplan scripts snap these sizes to the placement grid (0.054 um sites
-and 0.27 um rows), so that a slice is 64.8 x 199.8 um, the commit unit
-116.64 x 199.8 um and the die 447.84 x 223.8 um.
-With the partitions 193 um tall, as first sized, the die was 448 x 217 um, a
-ratio of 2.06.
-The extra 7 um of height goes to the partitions and chiefly helps the slice,
-whose area is the tighter of the two.
+Die and core of the top are 462.528 x 231.438 um, which gives 2.00:1.
+Every partition size is a whole number of placement sites (0.054 um) and
+rows (0.27 um).
 
 .. list-table::
    :header-rows: 1
@@ -399,20 +441,20 @@ whose area is the tighter of the two.
      - Origin (um)
      - Size (um)
    * - ``u_slice0``
-     - 12, 12
-     - 65 x 200
+     - 12, 11.904
+     - 64.8 x 207.63
    * - ``u_slice1``
-     - 89, 12
-     - 65 x 200
+     - 88.8, 11.904
+     - 64.8 x 207.63
    * - ``u_slice2``
-     - 166, 12
-     - 65 x 200
+     - 165.6, 11.904
+     - 64.8 x 207.63
    * - ``u_slice3``
-     - 243, 12
-     - 65 x 200
+     - 242.4, 11.904
+     - 64.8 x 207.63
    * - ``u_commit``
-     - 320, 12
-     - 116 x 200
+     - 319.2, 11.904
+     - 131.328 x 207.63
 
 .. list-table::
    :header-rows: 1
@@ -421,38 +463,38 @@ whose area is the tighter of the two.
      - Place (um)
      - Contents
    * - north
-     - y 212 to 224
+     - y 219.534 to 231.438
      - ingress pin registers, header queues, crossbar arbiters above their
        slices
    * - south
-     - y 0 to 12
+     - y 0 to 11.904
      - clock trunk, notice, completion, release, decision and revoke wiring
    * - west
      - x 0 to 12
      - APB slave, bridge and reset synchronizers at the south end
    * - between partitions
-     - x 77 to 89, 154 to 166, 231 to 243, 308 to 320
+     - x 76.8 to 88.8, 153.6 to 165.6, 230.4 to 242.4, 307.2 to 319.2
      - repeaters for the eastbound data, clock branch to the north channel in
-       the channel at x 231 to 243
+       the channel at x 230.4 to 242.4
    * - east
-     - x 436 to 448
+     - x 450.528 to 462.528
      - egress, update and completion port buffers, update router at the south
        end
 
 Partition sizes
 ~~~~~~~~~~~~~~~
 
-Each partition is sized for 46% utilization, counting cells, taps and macros
-over the core, from its flop count at 0.3645 um2 for a scan flop (SDFHx1) plus
-its macros.
+Both partitions are 207.63 um tall.
+Their cores stop four rows short of the north and south edges (y 1.08 to
+206.55), so that the M5 straps stay clear of the M5 pins.
+The core area of each partition is sized as
 
-The slice's flops are estimated from its tables: the conflict table
-(32 x 39 bits), the tracker (16 x 48), the overflow counts (256 x 3), the
-notice queue (8 x 41), the input FIFO (8 x 48) and about 300 bits of pipeline
-and control, about 3,800 in all.
-The commit unit's come from its order queues (4 x 32 x 73 = 9,344), its data
-input registers (4 x 256 = 1,024) and its egress data registers
-(2 x 512 = 1,024), about 11,400 in all.
+   core area = (placed cell area x 1.12 + macro area) / 0.46
+
+where the factor 1.12 allows for the clock tree, hold buffers and repair
+added after placement, and 0.46 is the routed utilization limit.
+The partitions share one height, chosen so that the top's die is 2:1, and
+the width follows.
 
 .. list-table::
    :header-rows: 1
@@ -460,64 +502,100 @@ input registers (4 x 256 = 1,024) and its egress data registers
    * - Figure
      - ``iwa_slice``
      - ``iwa_commit``
-   * - core area
-     - 65 x 200 = 13,000 um2
-     - 116 x 200 = 23,200 um2
-   * - 46% of it
-     - 5,980 um2
-     - 10,672 um2
-   * - macros
-     - 2 x 16.72 x 84.0 = 2,809 um2
-     - 16 x 8.36 x 28.0 = 3,745 um2
-   * - flops, estimate
-     - 3,800, 1,385 um2
-     - 11,400, 4,155 um2
-   * - left for other cells and taps
-     - 1,786 um2
-     - 2,772 um2
-   * - other cells, estimate
-     - 18,200
-     - 7,600
-   * - mean area per other cell
-     - 0.098 um2
-     - 0.365 um2
+     - ``iwa``
+   * - cells, first synthesis
+     - 16,277
+     - 32,887
+     - 12,061
+   * - flops, first synthesis
+     - 4,398
+     - 13,538
+     - 4,349
+   * - cell area, first synthesis
+     - 2,502 um2
+     - 6,034 um2
+     - 1,851 um2
+   * - macro area, first synthesis
+     - 2,752 um2
+     - 3,669 um2
+     - none outside the partitions
+   * - SLVT share, first synthesis
+     - 1.5%
+     - 0.2%
+     - 0.0%
+   * - die
+     - 64.8 x 207.63 um
+     - 131.328 x 207.63 um
+     - 462.528 x 231.438 um
+   * - core
+     - 64.8 x 205.47 = 13,314 um2
+     - 131.328 x 205.47 = 26,984 um2
+     - 462.528 x 231.438 um
+   * - utilization, run place-01
+     - 43.3%
+     - 42.8%
+     - partitions counted as macros
+   * - utilization, run route-01
+     - 44.1%
+     - 44.7%
+     - partitions counted as macros
 
-The slice leaves about one NAND2x1 (0.0875 um2) for each cell other than a
-flop, so the slice is the level to watch at first synthesis.
-The commit unit's 7,600 cells other than flops are fewer than its
-order-queue read selection alone needs (4 ports x 73 bits of 32-to-1
-selection at 31 two-input stages a bit, about 9,000 cells).
-With the hold buffers at its macros on top, its count is expected to rise.
-Both outlines are recomputed from the first synthesis counts, keeping the
-height, the channels and the 2:1 outline.
+Utilization counts cells, taps and macros over the core.
+Both partitions stay under the 46% limit after routing.
+
+The slice came out under its estimate of 22,000 cells because its size is
+set mostly by the conflict table, at about 115 cells an entry.
+In the slice's own trial synthesis CT_ENTRIES = 16 gave 11,774 cells, 32 gave
+13,597 and 48 gave 15,449.
+About 105 entries would be needed for 22,000 cells.
+CT_ENTRIES = 48 is the largest value that the requirements accept (16 to
+48), and so the nearest to the estimate.
+The tracker's entries follow the conflict table's in the 6-bit entry field
+from MT_BASE = 48, so no larger table would fit that field either.
+
+The commit unit came out at 32,887 cells against an estimate of 19,000.
+Its order queues need about 9,900 flops, and the 32-to-1 selection of each
+port's head header takes about 5,600 cells.
+The kit's flops have only an inverted output, which adds about 4,260
+inverters.
 
 Macros
 ~~~~~~
 
 In each slice the two fakeram_256x128 are stacked against the west edge,
-ways 0 to 3 below ways 4 to 7, and mirrored (MY) so that their pins, which
-lie on the west side of the macro, face the logic.
-They take 168 um of the height and are centred in it.
-Each strip above and below them is then about 16 um tall, enough for its
-rows to get well taps.
+ways 0 to 3 below ways 4 to 7 and 0.5 um apart.
+They are mirrored (MY) so that their pins, which lie on the west side of the
+macro, face east toward the logic.
+They take 168 um of the core height, which leaves about 37 um of rows above
+and below them.
+Each macro has a keep-out of 1.5 um at its sides and 0.54 um at its top and
+bottom.
+A soft band 4 um wide on the pin side is kept free of logic for the hold
+buffers on the macro inputs, and the legalizer can still place buffers in it.
 
-In the commit unit the sixteen fakeregfile_64x64 form four columns of four
-(4 x 28 = 112 um tall), one column per port from west to east, centred in
-height.
+In the commit unit the sixteen fakeregfile_64x64 form four columns of four,
+one column per port from west to east, with 0.5 um between the macros of a
+column.
 The columns stand as two back-to-back pairs, the west column of a pair R0 and
 the east one MY, so that each column faces a logic channel.
-The channels are about 26 um wide at the west and east edges and 31 um in
-the middle, where the data inputs, the write and read paths and the egress
-registers are placed.
+The width beside the columns is shared 0.30, 0.40 and 0.30 among the west,
+middle and east channels (about 29, 39 and 29 um).
+The middle channel holds the logic of ports 1 and 2, and each outer channel
+one port with its input or egress registers.
 The order queues and the decision logic fill the areas above and below the
 columns.
+The columns have the same keep-out and 4 um hold band as the slice's macros.
+The shares were 0.31, 0.38 and 0.31 until run route-01, and the congestion
+that moved them is described in First routing of every level, section
+Commit unit congestion.
 
 The macros' views give 50 ps of hold on each input, 55 ps with the derate,
 and the hold uncertainty adds 8 ps.
-Room is kept for about five hold buffers on each macro input.
-That is about 1,400 buffers in a slice (276 inputs) and about 6,200 in the
-commit unit (1,248 inputs, since the write mask is tied high), which the
-cell estimates above do not include.
+Room was kept for about five hold buffers on each macro input, about 1,400
+in a slice (276 inputs) and 6,200 in the commit unit (1,248 inputs, since the
+write mask is tied high).
+Run route-01, with delay cells allowed, inserted 717 hold buffers in the
+slice, 5,047 in the commit unit and 6,622 in the top.
 
 Pins
 ~~~~
@@ -533,57 +611,58 @@ Pins
    * - top, north
      - ingress ports 0 to 3 in order from the west, 323 each
      - 1,292
-     - 448 um
-     - 0.35 um
+     - 462.5 um
+     - 0.36 um
    * - top, east
      - egress 0 and 1 (588 each), update (43) and completion (18) at the
        south end
      - 1,237
-     - 224 um
-     - 0.18 um
+     - 231.4 um
+     - 0.19 um
    * - top, southwest corner
      - clocks and resets (4), scan (33), APB (81)
      - 118
      - about 60 um of each edge
      - 1.0 um
    * - slice, north
-     - admitted header (49), input and admission credits (3)
-     - 52
-     - 65 um
-     - 1.25 um
+     - admitted header (47), input and admission credits (3)
+     - 50
+     - 64.8 um
+     - 1.30 um
    * - slice, south
      - clock, reset, scan, configuration, notices, completions, releases,
        decisions, revokes and events
-     - 114
-     - 65 um
-     - 0.57 um
+     - 112
+     - 64.8 um
+     - 0.58 um
    * - commit, north
      - data, header and slot release of port 3
      - 333
-     - 116 um
-     - 0.35 um
+     - 131.3 um
+     - 0.39 um
    * - commit, west
      - data, header and slot release of ports 0 to 2
      - 999
-     - 200 um
-     - 0.20 um
+     - 207.6 um
+     - 0.21 um
    * - commit, south
      - clock, reset, scan, decisions, revokes and releases
      - 143
-     - 116 um
-     - 0.81 um
+     - 131.3 um
+     - 0.92 um
    * - commit, east
      - egress 0 and 1
      - 1,176
-     - 200 um
-     - 0.17 um
+     - 207.6 um
+     - 0.18 um
 
-The top has 2,647 pins, a slice 166 and the commit unit 2,651.
-Pins on a north or south edge are on M5 (0.048 um pitch) and those on an east
-or west edge on M4 (0.048 um).
-The densest edge, the commit unit's east edge, puts a pin every 0.17 um,
-about 3.5 M4 tracks apart.
-M6 (0.064 um) can take half of them if pin access needs it.
+The top has 2,647 pins, a slice 162 and the commit unit 2,651.
+The slice's header and notice addresses carry bits 39:2 only, because bits
+1:0 select the slice.
+Pins on a north or south edge are on M5 (0.048 um pitch), those on an east
+edge on M4 (0.048 um), and the commit unit's west pins on M6 (0.064 um).
+The densest edge, the commit unit's east edge, puts a pin every 0.18 um,
+about 3.7 M4 tracks apart.
 
 Layers and channels
 ~~~~~~~~~~~~~~~~~~~
@@ -611,21 +690,24 @@ Partition abstracts carry the exact shapes of pins and straps, with no layer
 blocked whole, so the top keeps the free tracks above them.
 
 About 1,000 eastbound wires (the data and headers of ports 0 to 2, 3 x 333)
-run on M6 over the slices, where 200 um holds 3,125 M6 tracks, so they take
-about a third of them.
+run on M6 over the slices, where 207.6 um holds about 3,240 M6 tracks, so
+they take about a third of them.
 A 12 um channel holds about 770 horizontal tracks (333 on M2, 250 on M4 and
 187 on M6).
 The south channel carries about 390 east-west wires where it passes the
 commit unit's west edge (notices 172, completions 56, releases 48, decisions
-64, revokes 52), against 437 tracks on M4 and M6.
+64, revokes 52), against about 434 tracks on M4 and M6.
 Part of this wiring therefore runs on M6 over the south strip of the slices.
 
 Port budgets between partitions
 -------------------------------
 
 All partition ports are registered inside the partition.
-A partition input arrives by 60% of the period and an output leaves by 25%,
-both counted from the mean clock arrival at the registers.
+A partition output leaves by 0.25T (278 ps) and an input arrives by 0.60T
+(667 ps), both counted from the mean clock arrival at the registers.
+The top gets the 0.35T between them (389 ps) for channel wires and
+repeaters.
+The shift mode uses the same shares of its 10 ns period.
 
 .. list-table::
    :header-rows: 1
@@ -646,8 +728,8 @@ both counted from the mean clock arrival at the registers.
      - 1,111 - 834 - 35
      - 242 ps
    * - top wiring between partitions
-     - 667 - (1,111 - 834)
-     - 390 ps
+     - 0.35 x 1,111
+     - 389 ps
    * - minimum input and output delay
      -
      - 0 ps
@@ -656,7 +738,7 @@ Each partition's check subtracts the 35 ps setup uncertainty on its side, so
 a flat path keeps one such allowance beyond the split.
 The longest paths between partitions are the decisions from ``u_slice0`` to
 ``u_commit`` and the revokes and releases back, about 330 um along the south
-channel, which get the 390 ps with repeaters.
+channel, which get the 389 ps with repeaters.
 A minimum delay of 0 ps makes each partition keep its port paths hold-safe
 by itself.
 Flat timing across the hierarchy is the final check of these paths.
@@ -667,7 +749,7 @@ Clock tree
 ``clk`` enters at the southwest corner.
 A trunk with a non-default rule (double width and spacing) runs along the
 south channel to a tap in the channel between ``u_slice2`` and ``u_slice3``
-(x = 237 um), 13 um east of the die centre.
+(x = 236.4 um), 5 um east of the die centre.
 From there balanced branches reach each partition's clock pin at the middle
 of its south edge, and a branch climbs that channel to the north channel,
 where it splits to the ingress clusters.
@@ -682,17 +764,17 @@ New flops of an ECO join existing leaf nets.
    * - Path
      - Length (um)
    * - ``clk`` pin to the tap
-     - 237
+     - 236
    * - tap to the ``u_slice0`` clock pin, the farthest partition pin
-     - 199
+     - 198
    * - tap to the ``u_commit`` clock pin
-     - 147
+     - 154
    * - tap to the far end of the north channel
-     - 443
+     - 444
    * - slice clock pin to its farthest leaf
-     - 233
+     - 239
    * - commit clock pin to its farthest leaf
-     - 258
+     - 271
 
 The longest path from the pin to a leaf is therefore about 680 um.
 
@@ -732,6 +814,32 @@ routed partitions.
 Port budgets count from the mean arrival, so the registers on partition ports
 are kept near the mean.
 
+Run route-01 built the tree of each level with SLVT clock buffers and a
+30 ps skew bound, and its figures at SS are below.
+The whole-block figure is composed from the levels' own timing, not taken
+from flat timing, which was not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock insertion at SS, run route-01
+     - Range (ps)
+     - Spread (ps)
+   * - ``iwa_slice``, within the level
+     - 188 to 212
+     - 24
+   * - ``iwa_commit``, within the level
+     - 275 to 341
+     - 67
+   * - ``iwa``, at the top's own registers
+     - 432 to 449
+     - 17
+   * - whole block from the ``clk`` pin, composed
+     - 405 to 472
+     - 67
+
+Both composed figures are within the limits of 600 ps and 100 ps.
+
 Power grid and IR drop
 ----------------------
 
@@ -770,8 +878,8 @@ supply pins through M7 and M6 straps in macro grids.
 Bump pitch
 ~~~~~~~~~~
 
-The regfile columns of the commit unit span a band of 116 x 112 um and draw
-64 mW in it, which is 4.9 W/mm2.
+The regfile columns of the commit unit span a band of 131.3 x 113.5 um and
+draw 64 mW in it, which is 4.3 W/mm2.
 The starting point is a reference drop of 1.3% for 1.6 W/mm2, with each
 rail's bumps 50 um apart and fed under 16 um pads, on an ASAP7 mesh of M8 and
 M9 straps.
@@ -780,10 +888,10 @@ run.
 In such a mesh the drop grows with the power density and with the square of
 the pitch.
 
-* At 50 um over the regfiles: 1.3% x 4.9 / 1.6 = 4.0%.
-* For the top's 2.0%: 50 x sqrt(2.0 / 4.0) = 35 um, with nothing left for
+* At 50 um over the regfiles: 1.3% x 4.3 / 1.6 = 3.5%.
+* For the top's 2.0%: 50 x sqrt(2.0 / 3.5) = 38 um, with nothing left for
   logic current.
-* At 30 um: 4.0% x (30 / 50)^2 = 1.4%, which leaves 0.6% for the commit
+* At 30 um: 3.5% x (30 / 50)^2 = 1.3%, which leaves 0.7% for the commit
   unit's logic under the band.
 
 Each rail's bump sites are therefore placed at a 30 um pitch over the whole
@@ -849,8 +957,10 @@ compare, and its reserve covers the extra input on the decision OR and its
 placement in the free area.
 
 An ECO may move at most 2% of the existing instances of the level it touches.
-With the estimates above that is about 440 instances in a slice and 220 in
-the top, and the routed counts replace both figures.
+With the synthesized counts that is about 325 instances in a slice and 241
+in the top.
+The routed counts, which add the clock tree and hold buffers, replace both
+figures.
 
 Scan
 ----
@@ -865,34 +975,33 @@ chains.
 
    * - ``scan_in`` and ``scan_out`` bits
      - Chains
-     - Flops per chain, estimate
+     - Flops per chain, first synthesis
    * - 1:0
      - ``u_slice0``
-     - 1,900
+     - about 2,200 (4,398 over 2)
    * - 3:2
      - ``u_slice1``
-     - 1,900
+     - about 2,200
    * - 5:4
      - ``u_slice2``
-     - 1,900
+     - about 2,200
    * - 7:6
      - ``u_slice3``
-     - 1,900
+     - about 2,200
    * - 11:8
      - ``u_commit``
-     - 2,850
+     - about 3,390 (13,538 over 4)
    * - 14:12
      - top, ``clk``
-     - 1,000
+     - 4,349 top flops over bits 15:12 together, less the synchronizers
    * - 15
      - top, ``apb_clk``
-     - 250
+     - included in the row above
 
-The top's estimate counts the ingress pin registers (4 x 322), the header
-queues (4 x 4 x 46), the crossbar registers, the register block and the
-bridge.
-The commit unit's chains are the longest, so a load takes about 2,850 shift
-cycles, 28.5 us at 100 MHz.
+The split of the top's flops between its ``clk`` and ``apb_clk`` chains is
+taken from the stitched netlist.
+The commit unit's chains are the longest, so a load takes about 3,390 shift
+cycles, 33.9 us at 100 MHz.
 No chain mixes ``clk`` and ``apb_clk`` flops.
 The clock gates' test enable is driven by ``scan_en``, so that gated queue
 entries shift.
@@ -917,4 +1026,16 @@ the notice visibility contract, that writes to one line keep their order,
 that every notice is applied once, and that the shared admission pool cannot
 deadlock.
 Each counterexample becomes a testbench test.
-No model result is recorded yet.
+
+Both models ran with the update path of three edges and found no error.
+The message model reached 4,695,311 states in 197 s and the pipeline model
+589,605 states in 95 s, as recorded in Protocol models, section Results.
+They also showed two behaviours that Interface now states:
+
+* Cross-port order on one line is free.
+  A memory-path write and a later coherent write to its line from another
+  port can reach memory in either order.
+* A notice can wait while lookups take every port cycle, as long as its
+  queue is at most half full.
+  It stays in S3's compare meanwhile, so no decision is wrong, but an
+  eviction keeps its line coherent until it is applied.
