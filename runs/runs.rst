@@ -80,3 +80,13 @@ A record of each run that decided something is named in the last column.
      - 0
      - partitions counted as macros
      - ``route-01.rst``
+   * - route-02
+     - iwa
+     - GDS
+     - -1.1
+     - -1.1
+     - +5.9 at sign-off
+     - 86
+     - 0
+     - partitions counted as macros
+     - ``route-02.rst``
