@@ -90,3 +90,33 @@ A record of each run that decided something is named in the last column.
      - 0
      - partitions counted as macros
      - ``route-02.rst``
+   * - place-02
+     - iwa_slice
+     - placement
+     - +13.8
+     - 0
+     - not judged
+     - see route-01
+     - not routed
+     - see route-01
+     - ``place-02.rst``
+   * - place-02
+     - iwa_commit
+     - placement
+     - -9.0
+     - -15.7
+     - not judged
+     - see route-01
+     - not routed
+     - see route-01
+     - ``place-02.rst``
+   * - place-02
+     - iwa
+     - placement
+     - +59.2
+     - 0
+     - not judged
+     - see route-02
+     - not routed
+     - see route-02
+     - ``place-02.rst``
