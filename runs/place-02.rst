@@ -29,9 +29,8 @@ those ports have no function in this mode; the second column counts them.
 
 Every level is inside the 55 ps (5% of the period) that the first pass
 allows for its functional paths.
-The commit unit's worst paths are egress outputs, whose registers sit beside
-the east edge but drive 20 um of wire to pins spread along it; repair after
-the tree closes them (route-01 ends at +28.6 ps).
+The commit unit's worst paths are egress outputs against their 25% output
+budget; repair after the tree closes them (route-01 ends at +28.6 ps).
 
 Excerpt of the commit unit's report::
 
