@@ -370,6 +370,21 @@ module iwa_tb;
     c = snap_coherent(base, tag);
     if (c) can_coh = 1'b1; else can_mem = 1'b1;
     if (base.bad != '0) bad_any = 1'b1; else bad_all = 1'b0;
+
+    // An eviction takes effect only once it is written into the filter copy,
+    // which lookups can put off without bound, so the state before it stays possible.
+    for (int k = first; k >= 0 && evicted_at(key, snaps[key][k].t); k--) begin
+      filter_snap_t prior;
+      prior.t = -1;
+      prior.tags = '0;
+      prior.valid = '0;
+      prior.bad = '0;
+      prior.ovf = 0;
+      if (k > 0) prior = snaps[key][k - 1];
+      c = snap_coherent(prior, tag);
+      if (c) can_coh = 1'b1; else can_mem = 1'b1;
+    end
+
     if (snaps.exists(key)) begin
       for (int k = first + 1; k < snaps[key].size(); k++) begin
         if (snaps[key][k].t > hi - 1) break;
@@ -436,6 +451,14 @@ module iwa_tb;
       if (writes[mid].t_first < t) lo = mid + 1; else hi = mid;
     end
     return lo;
+  endfunction
+
+  function automatic bit evicted_at(int key, longint when);
+    if (!set_evict_times.exists(key)) return 1'b0;
+    foreach (set_evict_times[key][k]) begin
+      if (set_evict_times[key][k] == when) return 1'b1;
+    end
+    return 1'b0;
   endfunction
 
   function automatic bit evicted_between(int key, longint a, longint e);
