@@ -30,7 +30,7 @@ def run_logged(command, log, timeout):
     log = Path(log)
     log.parent.mkdir(parents=True, exist_ok=True)
     with log.open("w") as output:
-        # a session of its own, so that a time-out also ends the compiler and its helpers
+        # a session of its own, so that a time-out also ends the compiler and its child processes
         process = subprocess.Popen(command, stdout=output, stderr=subprocess.STDOUT, start_new_session=True)
         try:
             code = process.wait(timeout=timeout)
