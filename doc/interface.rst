@@ -286,10 +286,13 @@ registered at edge a + V_d or later, with V_d = 4.
 An eviction takes effect in decisions once it has been written into the
 filter copy; until then a write to its line may still go coherent.
 No memory-path line whose address equals that of an allocation notice
-accepted at edge a leaves egress at edge a + V or later, with V = 8.
-A line starts to leave three edges before its ``egE_valid``.
+accepted at edge a is transferred on egress at edge a + V or later, with
+V = 9.
+The egress transfer of a line is the edge at which the receiver samples
+``egE_valid`` high, one edge after the block registers it.
+A line starts to leave four edges before its transfer.
 A memory-path write whose line starts to leave at edge a + 5 or later leaves
-coherent; one that started earlier leaves egress by edge a + 7.
+coherent, and one that started earlier is transferred by edge a + 8.
 
 Full-rate condition
 ~~~~~~~~~~~~~~~~~~~

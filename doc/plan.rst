@@ -253,14 +253,16 @@ allocation notice.
    * - a + 5
      - first line start that sees the revoke, so the line leaves coherent
    * - a + 7
-     - latest egress of a memory-path line of that address started before
-       the revoke
+     - ``egE_valid`` registered for the last memory-path line of that
+       address started before the revoke
+   * - a + 8
+     - egress transfer of that line
 
 A decision registered at a + 4 honours the allocation, which meets V_d = 4 of
 the notice visibility contract in Interface with no cycle to spare.
-A line leaves egress three edges after it starts, so a memory-path line
-started at a + 4 leaves by a + 7, and V = 8 also holds with no cycle to
-spare.
+A line is transferred on egress four edges after it starts, so a memory-path
+line started at a + 4 is transferred at a + 8, and V = 9 holds with no cycle
+to spare.
 A register added anywhere on the update, revoke or line-start path breaks
 the contract, so the revoke path must meet the window between partitions
 without one.

@@ -118,26 +118,8 @@ module iwa_tb;
   int epoch = 0;
   int judge_from = 0;
 
-  // random numbers, own generator so that every simulator draws the same stimulus
-  logic [63:0] rng_state = 64'h9E37_79B9_7F4A_7C15;
-
-  function automatic logic [31:0] rand32();
-    rng_state = rng_state ^ (rng_state << 13);
-    rng_state = rng_state ^ (rng_state >> 7);
-    rng_state = rng_state ^ (rng_state << 17);
-    return rng_state[63:32] ^ rng_state[31:0];
-  endfunction
-
-  function automatic int rand_range(int lo, int hi);
-    if (hi <= lo) return lo;
-    return lo + int'(rand32() % 32'(hi - lo + 1));
-  endfunction
-
-  function automatic logic [255:0] rand256();
-    logic [255:0] value;
-    for (int k = 0; k < 8; k++) value[k*32 +: 32] = rand32();
-    return value;
-  endfunction
+  // stimulus, with its own random source so that both simulators draw the same values
+  stimulus stim;
 
   // ingress drivers
   localparam int IG_IDLE = 0;
@@ -146,7 +128,6 @@ module iwa_tb;
   localparam int IG_BETWEEN = 3;
   localparam int IG_SECOND = 4;
 
-  ingress_item_t ig_queue [NUM_PORTS][$];
   ingress_item_t ig_cur [NUM_PORTS];
   int ig_state [NUM_PORTS];
   int ig_wait [NUM_PORTS];
@@ -174,7 +155,7 @@ module iwa_tb;
   int credit_lat_max = 8;
   int eg_lines [NUM_EGRESS];
 
-  // home agent: completions
+  // home agent completions
   completion_t cpl_pending [$];
   bit [NUM_SLICES-1:0] cpl_hold = '0;
   int cpl_release [NUM_SLICES];
@@ -184,12 +165,11 @@ module iwa_tb;
   bit hold_line [longint];
   bit held_rec [int];
 
-  // home agent: notices
+  // home agent notices
   localparam int NT_IDLE = 0;
   localparam int NT_WAIT = 1;
   localparam int NT_SHOW = 2;
 
-  notice_item_t notice_q [$];
   notice_item_t nt_cur;
   int nt_state = NT_IDLE;
   int nt_wait = 0;
@@ -371,10 +351,14 @@ module iwa_tb;
     if (c) can_coh = 1'b1; else can_mem = 1'b1;
     if (base.bad != '0) bad_any = 1'b1; else bad_all = 1'b0;
 
-    // An eviction takes effect only once it is written into the filter copy,
-    // which lookups can put off without bound, so the state before it stays possible.
-    for (int k = first; k >= 0 && evicted_at(key, snaps[key][k].t); k--) begin
+    // An eviction takes effect once written into the filter copy, and a notice waits while
+    // lookups hold the SRAM port, so the state before an eviction stays possible until then.
+    for (int k = first; k >= 0; k--) begin
       filter_snap_t prior;
+      longint written;
+      if (!evicted_at(key, snaps[key][k].t)) continue;
+      written = eviction_written_by(key / SETS, snaps[key][k].t);
+      if (written >= 0 && lo > written) break;
       prior.t = -1;
       prior.tags = '0;
       prior.valid = '0;
@@ -453,9 +437,24 @@ module iwa_tb;
     return lo;
   endfunction
 
+  // The edge by which an eviction accepted at a is written if no lookup of its slice can be
+  // waiting, with two port cycles for each notice ahead of it. It is -1 otherwise.
+  longint epoch_max_hold = 0;
+
+  function automatic longint eviction_written_by(int slice, longint a);
+    longint t = a + 2 * VIS_DECISION;
+    for (int k = 0; k < slice_notice_times[slice].size(); k++) begin
+      if (slice_notice_times[slice][k] >= a - 4 * VIS_EGRESS && slice_notice_times[slice][k] < a) t += 2;
+    end
+    for (int j = first_at(a - epoch_max_hold - 1); j < writes.size() && writes[j].t_first < t; j++) begin
+      if (slice_of(writes[j].addr) == slice && (writes[j].t_egress < 0 || writes[j].t_egress > a)) return -1;
+    end
+    return t;
+  endfunction
+
   function automatic bit evicted_at(int key, longint when);
     if (!set_evict_times.exists(key)) return 1'b0;
-    foreach (set_evict_times[key][k]) begin
+    for (int k = 0; k < set_evict_times[key].size(); k++) begin
       if (set_evict_times[key][k] == when) return 1'b1;
     end
     return 1'b0;
@@ -616,6 +615,7 @@ module iwa_tb;
     for (int i = judge_from; i < writes.size(); i++) begin
       if (writes[i].t_release >= 0) max_hold = max2(max_hold, writes[i].t_release - writes[i].t_first);
     end
+    epoch_max_hold = max_hold;
     for (int i = judge_from; i < writes.size(); i++) begin
       if (!writes[i].judged && writes[i].t_egress >= 0) begin
         judge(i, max_hold);
@@ -723,7 +723,7 @@ module iwa_tb;
     total_lines++;
     if (eg_credits[e] <= 0) fail($sformatf("egress %0d sent a line without a credit", e));
     else eg_credits[e]--;
-    credit_due[e].push_back(now_edge + rand_range(credit_lat_min, credit_lat_max));
+    credit_due[e].push_back(now_edge + stim.rand_range(credit_lat_min, credit_lat_max));
 
     addr = h[39:0];
     coh = h[40];
@@ -763,7 +763,7 @@ module iwa_tb;
       id_holder[trk] = i;
       held_count[slice_of(addr)]++;
       if (held_count[slice_of(addr)] > held_max[slice_of(addr)]) held_max[slice_of(addr)] = held_count[slice_of(addr)];
-      c.due = now_edge + rand_range(cpl_lat_min, cpl_lat_max);
+      c.due = now_edge + stim.rand_range(cpl_lat_min, cpl_lat_max);
       c.trk = trk;
       c.rec = i;
       cpl_pending.push_back(c);
@@ -801,10 +801,10 @@ module iwa_tb;
   function automatic void completion_driver();
     logic [1:0] valid = '0;
     logic [2*TRK_W-1:0] ids;
-    int lane = rand_range(0, 1);
+    int lane = stim.rand_range(0, 1);
     int used = 0;
     int k = 0;
-    ids = junk_idle ? 16'(rand32()) : '0;
+    ids = junk_idle ? 16'(stim.rand32()) : '0;
     while (rst_n && k < cpl_pending.size() && used < 2) begin
       completion_t c = cpl_pending[k];
       int s = int'(c.trk[7:6]);
@@ -855,7 +855,7 @@ module iwa_tb;
     r.addr = ig_cur[p].hdr[39:0];
     r.force_coh = ig_cur[p].hdr[40];
     r.attr = ig_cur[p].hdr[63:41];
-    r.data = {256'b0, ig_cur[p].beat0};
+    r.data = {256'b0, beat_data(ig_cur[p].seq, 0)};
     r.bad_last = ig_cur[p].bad_last;
     r.bounded = ig_cur[p].bounded;
     r.complete = 1'b0;
@@ -893,15 +893,15 @@ module iwa_tb;
       return;
     end
     if (i < 0) return;
-    writes[i].data[511:256] = ig_cur[p].beat1;
+    writes[i].data[511:256] = beat_data(ig_cur[p].seq, 1);
     writes[i].t_second = now_edge;
     writes[i].complete = 1'b1;
     if (ig_cur[p].bad_last) exp_ingress_err++;
   endfunction
 
   function automatic void ingress_driver(int p);
-    if (ig_state[p] == IG_IDLE && ig_queue[p].size() > 0) begin
-      ig_cur[p] = ig_queue[p].pop_front();
+    if (ig_state[p] == IG_IDLE && stim.ig_queue[p].size() > 0) begin
+      ig_cur[p] = stim.ig_queue[p].pop_front();
       ig_wait[p] = ig_cur[p].gap_before;
       ig_state[p] = IG_BEFORE;
     end
@@ -919,20 +919,20 @@ module iwa_tb;
         ig_valid[p] = 1'b1;
         ig_last[p] = ig_cur[p].orphan;
         ig_hdr[p] = ig_cur[p].hdr;
-        ig_data[p] = ig_cur[p].beat0;
+        ig_data[p] = beat_data(ig_cur[p].seq, 0);
       end
       IG_SECOND: begin
         ig_valid[p] = 1'b1;
         ig_last[p] = !ig_cur[p].bad_last;
         if (junk_idle) ig_hdr[p] = ~ig_cur[p].hdr;
-        ig_data[p] = ig_cur[p].beat1;
+        ig_data[p] = beat_data(ig_cur[p].seq, 1);
       end
       default: begin
         ig_valid[p] = 1'b0;
         if (junk_idle) begin
-          ig_last[p] = rand32() % 2;
-          ig_hdr[p] = {rand32(), rand32()};
-          ig_data[p] = rand256();
+          ig_last[p] = stim.rand32() % 2;
+          ig_hdr[p] = {stim.rand32(), stim.rand32()};
+          ig_data[p] = stim.rand256();
         end
       end
     endcase
@@ -965,8 +965,8 @@ module iwa_tb;
   endfunction
 
   function automatic void notice_driver();
-    if (nt_state == NT_IDLE && notice_q.size() > 0) begin
-      nt_cur = notice_q.pop_front();
+    if (nt_state == NT_IDLE && stim.notice_q.size() > 0) begin
+      nt_cur = stim.notice_q.pop_front();
       nt_wait = nt_cur.gap;
       nt_state = NT_WAIT;
     end
@@ -981,8 +981,8 @@ module iwa_tb;
     end else begin
       upd_valid = 1'b0;
       if (junk_idle) begin
-        upd_alloc = rand32() % 2;
-        upd_addr = {8'(rand32()), rand32()};
+        upd_alloc = stim.rand32() % 2;
+        upd_addr = {8'(stim.rand32()), stim.rand32()};
       end
     end
     if (upd_valid && upd_ready === 1'b1) begin
@@ -994,9 +994,9 @@ module iwa_tb;
 
   function automatic bit bench_idle();
     for (int p = 0; p < NUM_PORTS; p++) begin
-      if (ig_queue[p].size() > 0 || ig_state[p] != IG_IDLE || port_fifo[p].size() > 0) return 1'b0;
+      if (stim.ig_queue[p].size() > 0 || ig_state[p] != IG_IDLE || port_fifo[p].size() > 0) return 1'b0;
     end
-    if (notice_q.size() > 0 || nt_state != NT_IDLE || cpl_pending.size() > 0) return 1'b0;
+    if (stim.notice_q.size() > 0 || nt_state != NT_IDLE || cpl_pending.size() > 0) return 1'b0;
     for (int e = 0; e < NUM_EGRESS; e++) begin
       if (credit_due[e].size() > 0) return 1'b0;
     end
@@ -1025,143 +1025,131 @@ module iwa_tb;
     notice_driver();
     completion_driver();
     for (int e = 0; e < NUM_EGRESS; e++) credit_driver(e);
+    if (judge_request) begin
+      judge_epoch();
+      judge_request = 1'b0;
+    end
+    serve_wait();
     watchdog();
   end
+
+  // APB master, one access at a time from its request queue
+  localparam int APB_RELEASE_CYCLES = 3;
+  apb_request_t apb_q [$];
+  apb_result_t apb_results [$];
+  int apb_issued = 0;
+  longint apb_cycle = 0;
+  longint apb_release_cycle = 0;
+  bit apb_in_access = 1'b0;
+
+  always @(posedge apb_clk) apb_cycle <= apb_cycle + 1;
+
+  always @(posedge apb_rst_n) apb_release_cycle = apb_cycle;
 
   always @(negedge apb_clk) begin
     if (apb_checks_on && apb_rst_n && ($isunknown(apb_pready) || $isunknown(apb_pslverr)))
       fail("unknown value on pready or pslverr");
   end
 
-  // APB master
-  localparam int APB_RELEASE_CYCLES = 3;
-  bit apb_busy = 1'b0;
-  longint apb_cycle = 0;
-  longint apb_release_cycle = 0;
-  longint apb_start_edge = 0;
-  longint apb_start_apb_cycle = 0;
+  initial begin : apb_master
+    apb_request_t r;
+    apb_result_t res;
+    forever begin
+      @(negedge apb_clk);
+      if (apb_q.size() > 0 && apb_rst_n) begin
+        r = apb_q.pop_front();
+        res.rdata = '0;
+        res.error = 1'b0;
+        res.waits = 0;
+        res.aborted = 1'b0;
+        res.start_edge = cycle;
+        res.start_apb = apb_cycle;
+        apb_paddr = r.addr;
+        apb_pwrite = r.write;
+        apb_pwdata = r.write ? r.wdata : stim.rand32();
+        apb_psel = 1'b1;
+        apb_penable = 1'b0;
+        @(negedge apb_clk);
+        apb_penable = 1'b1;
+        apb_in_access = 1'b1;
+        forever begin
+          #(APB_SAMPLE_NS);
+          if (!apb_rst_n) begin
+            res.aborted = 1'b1;
+            break;
+          end
+          if (apb_pready === 1'b1) begin
+            res.rdata = apb_prdata;
+            res.error = apb_pslverr;
+            if ($isunknown(apb_pslverr) || (!r.write && $isunknown(apb_prdata)))
+              fail($sformatf("APB access to %h answered with unknown pslverr or prdata", r.addr));
+            break;
+          end
+          res.waits++;
+          if (res.waits > APB_WAIT_LIMIT) begin
+            fail($sformatf("APB access to %h got no pready in %0d cycles", r.addr, APB_WAIT_LIMIT));
+            break;
+          end
+          @(negedge apb_clk);
+        end
+        if (!res.aborted) @(negedge apb_clk);
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        apb_pwrite = 1'b0;
+        apb_in_access = 1'b0;
+        res.end_edge = cycle;
+        apb_results.push_back(res);
+      end
+    end
+  end
 
-  always @(posedge apb_clk) apb_cycle <= apb_cycle + 1;
-
-  always @(posedge apb_rst_n) apb_release_cycle = apb_cycle;
-
-  function automatic string apb_when();
-    return $sformatf("access from clk edge %0d to %0d", apb_start_edge, cycle);
+  function automatic int apb_submit(bit write, logic [11:0] addr, logic [31:0] wdata);
+    apb_request_t r;
+    r.write = write;
+    r.addr = addr;
+    r.wdata = wdata;
+    apb_q.push_back(r);
+    apb_issued++;
+    return apb_issued - 1;
   endfunction
 
-  task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
-                            output logic [31:0] rdata, output bit error, output int waits, output bit aborted);
-    rdata = '0;
-    error = 1'b0;
-    waits = 0;
-    aborted = 1'b0;
-    if (apb_busy) fail("bench: two APB accesses at once");
-    apb_busy = 1'b1;
-    @(negedge apb_clk);
-    apb_start_edge = cycle;
-    apb_start_apb_cycle = apb_cycle;
-    apb_paddr = addr;
-    apb_pwrite = write;
-    apb_pwdata = write ? wdata : rand32();
-    apb_psel = 1'b1;
-    apb_penable = 1'b0;
-    @(negedge apb_clk);
-    apb_penable = 1'b1;
-    forever begin
-      #(APB_SAMPLE_NS);
-      if (!apb_rst_n) begin
-        aborted = 1'b1;
-        break;
-      end
-      if (apb_pready === 1'b1) begin
-        rdata = apb_prdata;
-        error = apb_pslverr;
-        if ($isunknown(apb_pslverr) || (!write && $isunknown(apb_prdata)))
-          fail($sformatf("APB access to %h answered with unknown pslverr or prdata", addr));
-        break;
-      end
-      waits++;
-      if (waits > APB_WAIT_LIMIT) begin
-        fail($sformatf("APB access to %h got no pready in %0d cycles", addr, APB_WAIT_LIMIT));
-        break;
-      end
-      @(negedge apb_clk);
-    end
-    if (!aborted) @(negedge apb_clk);
-    apb_psel = 1'b0;
-    apb_penable = 1'b0;
-    apb_pwrite = 1'b0;
-    apb_busy = 1'b0;
-  endtask
+  function automatic string apb_when(apb_result_t res);
+    return $sformatf("access from clk edge %0d to %0d", res.start_edge, res.end_edge);
+  endfunction
 
   // the slave may still be held by its reset synchronizer just after apb_rst_n rises
-  function automatic void check_waits(logic [11:0] addr, bit error, int waits);
-    if (error || addr < 12'h800 || waits == 1) return;
-    if (apb_start_apb_cycle <= apb_release_cycle + APB_RELEASE_CYCLES && waits > 1) begin
+  function automatic void check_waits(logic [11:0] addr, apb_result_t res);
+    if (res.error || res.aborted || addr < 12'h800 || res.waits == 1) return;
+    if (res.start_apb <= apb_release_cycle + APB_RELEASE_CYCLES && res.waits > 1) begin
       info($sformatf("APB-side register %h answered after %0d wait states, %0d APB cycles after the APB reset",
-                     addr, waits, apb_start_apb_cycle - apb_release_cycle));
+                     addr, res.waits, res.start_apb - apb_release_cycle));
       return;
     end
-    fail($sformatf("APB-side register %h answered after %0d wait states (%s)", addr, waits, apb_when()));
+    fail($sformatf("APB-side register %h answered after %0d wait states (%s)", addr, res.waits, apb_when(res)));
   endfunction
 
-  task automatic reg_read(input logic [11:0] addr, output logic [31:0] data, output bit error);
-    int waits;
-    bit aborted;
-    apb_access(1'b0, addr, '0, data, error, waits, aborted);
-    check_waits(addr, error, waits);
-  endtask
+  function automatic void check_read(logic [11:0] addr, apb_result_t res, logic [31:0] expected, logic [31:0] mask);
+    check_waits(addr, res);
+    if (res.error) fail($sformatf("read of %h got PSLVERR (%s)", addr, apb_when(res)));
+    else if ((res.rdata & mask) !== (expected & mask))
+      fail($sformatf("read of %h gave %h, expected %h (%s)", addr, res.rdata, expected, apb_when(res)));
+  endfunction
 
-  task automatic reg_write(input logic [11:0] addr, input logic [31:0] data, output bit error);
-    int waits;
-    bit aborted;
-    logic [31:0] unused;
-    apb_access(1'b1, addr, data, unused, error, waits, aborted);
-    check_waits(addr, error, waits);
-  endtask
+  function automatic void check_error(bit write, logic [11:0] addr, apb_result_t res);
+    if (!res.error) fail($sformatf("%s of %h did not get PSLVERR (%s)", write ? "write" : "read", addr, apb_when(res)));
+    else if (!write && res.rdata !== '0) fail($sformatf("read of %h got PSLVERR with prdata %h", addr, res.rdata));
+  endfunction
 
-  task automatic expect_read(input logic [11:0] addr, input logic [31:0] expected, input logic [31:0] mask = '1);
-    logic [31:0] data;
-    bit error;
-    reg_read(addr, data, error);
-    if (error) fail($sformatf("read of %h got PSLVERR (%s)", addr, apb_when()));
-    else if ((data & mask) !== (expected & mask)) fail($sformatf("read of %h gave %h, expected %h (%s)", addr, data, expected, apb_when()));
-  endtask
-
-  task automatic expect_write(input logic [11:0] addr, input logic [31:0] data);
-    bit error;
-    reg_write(addr, data, error);
-    if (error) fail($sformatf("write of %h got PSLVERR (%s)", addr, apb_when()));
-  endtask
-
-  task automatic expect_error(input bit write, input logic [11:0] addr);
-    logic [31:0] data;
-    bit error;
-    int waits;
-    bit aborted;
-    apb_access(write, addr, rand32(), data, error, waits, aborted);
-    if (!error) fail($sformatf("%s of %h did not get PSLVERR (%s)", write ? "write" : "read", addr, apb_when()));
-    else if (!write && data !== '0) fail($sformatf("read of %h got PSLVERR with prdata %h", addr, data));
-  endtask
-
-  task automatic scratch_write(input logic [31:0] value);
-    expect_write(REG_SCRATCH, value);
-    scratch_value = value;
-  endtask
-
-  task automatic control_write(input logic [31:0] value);
-    longint start = cycle;
-    bit error;
+  function automatic void control_changed(logic [31:0] value, apb_result_t res);
     logic [31:0] old = control_value;
-    reg_write(REG_CONTROL, value, error);
-    if (error) begin
-      fail($sformatf("write of CONTROL got PSLVERR (%s)", apb_when()));
+    if (res.error) begin
+      fail($sformatf("write of CONTROL got PSLVERR (%s)", apb_when(res)));
       return;
     end
     for (int s = 0; s < NUM_SLICES; s++) begin
       control_window_t w;
-      w.t_from = start;
-      w.t_to = cycle + CONTROL_SLACK;
+      w.t_from = res.start_edge;
+      w.t_to = res.end_edge + CONTROL_SLACK;
       if (old[s] != value[s]) begin
         w.old_value = old[s];
         w.new_value = value[s];
@@ -1174,40 +1162,156 @@ module iwa_tb;
       end
     end
     control_value = value;
-  endtask
+  endfunction
 
-  // background APB read
-  bit bg_done = 1'b0;
-  bit bg_error = 1'b0;
-  bit bg_aborted = 1'b0;
-  logic [31:0] bg_data;
+  // waits
+  localparam int WAIT_INGRESS = 0;
+  localparam int WAIT_NOTICES = 1;
+  localparam int WAIT_IDLE = 2;
+  localparam int WAIT_INIT = 3;
+  localparam int WAIT_APB = 4;
+  localparam int WAIT_ACCESS_PHASE = 5;
+  localparam int WAIT_LEFT = 6;
+  localparam int WAIT_HELD = 7;
+  localparam int WAIT_RESET_LOW = 8;
+  localparam int WAIT_RESET_HIGH = 9;
+  localparam int WAIT_CREDITS_USED = 10;
+  localparam int WAIT_SPLIT_WRITE = 11;
+  localparam int WAIT_BETWEEN_BEATS = 12;
+  localparam int WAIT_JUDGED = 13;
 
-  task automatic background_read(input logic [11:0] addr);
-    int waits;
-    bg_done = 1'b0;
-    fork
-      begin
-        apb_access(1'b0, addr, '0, bg_data, bg_error, waits, bg_aborted);
-        bg_done = 1'b1;
-      end
-    join_none
-  endtask
+  bit wait_failed = 1'b0;
+  bit booted = 1'b0;
+  bit judge_request = 1'b0;
 
-  task automatic wait_apb_access_phase();
-    while (!(apb_psel === 1'b1 && apb_penable === 1'b1)) @(posedge clk);
-  endtask
+  function automatic int last_write_of(logic [39:0] addr);
+    longint key = longint'(addr);
+    if (!line_index.exists(key) || line_index[key].size() == 0) return -1;
+    return line_index[key][line_index[key].size() - 1];
+  endfunction
 
-  task automatic wait_background();
-    int n = 0;
-    while (!bg_done) begin
-      @(posedge clk);
-      n++;
-      if (n > 4000) begin
-        fail("bench: background APB access did not end");
-        return;
-      end
+  function automatic int slice_held(int s);
+    int count = 0;
+    for (int k = 0; k < 256; k++) begin
+      if (k[7:6] == s[1:0] && id_holder[k] >= 0) count++;
     end
+    return count;
+  endfunction
+
+  function automatic bit reached(int what, longint arg, longint arg2);
+    case (what)
+      WAIT_INGRESS: begin
+        for (int p = 0; p < NUM_PORTS; p++) begin
+          if (stim.ig_queue[p].size() > 0 || ig_state[p] != IG_IDLE) return 1'b0;
+        end
+        return 1'b1;
+      end
+      WAIT_NOTICES: return stim.notice_q.size() == 0 && nt_state == NT_IDLE;
+      WAIT_IDLE: return bench_idle();
+      WAIT_INIT: return ig_ready === '1 && upd_ready === 1'b1;
+      WAIT_APB: return apb_results.size() > arg;
+      WAIT_ACCESS_PHASE: return apb_in_access;
+      WAIT_LEFT: begin
+        int i = last_write_of(arg[39:0]);
+        return i >= 0 && writes[i].t_egress >= 0;
+      end
+      WAIT_HELD: return slice_held(int'(arg)) <= arg2;
+      WAIT_RESET_LOW: return !rst_n;
+      WAIT_RESET_HIGH: return rst_n;
+      WAIT_CREDITS_USED: return eg_credits[int'(arg)] == 0;
+      WAIT_SPLIT_WRITE: return ig_state[int'(arg)] == IG_BETWEEN && ig_cur[int'(arg)].gap_between == arg2 && ig_rec[int'(arg)] >= 0;
+      WAIT_JUDGED: return !judge_request;
+      WAIT_BETWEEN_BEATS: return (ig_rec[0] >= 0) + (ig_rec[1] >= 0) + (ig_rec[2] >= 0) + (ig_rec[3] >= 0) >= arg;
+      default: return 1'b1;
+    endcase
+  endfunction
+
+  // the falling-edge process evaluates the condition, which keeps each wait small to build
+  int wait_what = 0;
+  longint wait_arg = 0;
+  longint wait_arg2 = 0;
+  int wait_limit = 0;
+  int wait_count = 0;
+  bit wait_active = 1'b0;
+
+  function automatic void serve_wait();
+    if (!wait_active) return;
+    if (reached(wait_what, wait_arg, wait_arg2)) begin
+      wait_active = 1'b0;
+    end else if (++wait_count > wait_limit) begin
+      fail($sformatf("wait %0d (%0d, %0d) did not end in %0d cycles", wait_what, wait_arg, wait_arg2, wait_limit));
+      wait_failed = 1'b1;
+      wait_active = 1'b0;
+    end
+  endfunction
+
+  task automatic wait_until(int what, longint arg = 0, longint arg2 = 0, int limit = 20000);
+    wait_what = what;
+    wait_arg = arg;
+    wait_arg2 = arg2;
+    wait_limit = limit;
+    wait_count = 0;
+    wait_failed = 1'b0;
+    wait_active = 1'b1;
+    while (wait_active) @(posedge clk);
   endtask
+
+  task automatic wait_cycles(int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  // register access
+  task automatic apb_do(bit write, logic [11:0] addr, logic [31:0] wdata, output apb_result_t res);
+    int ticket = apb_submit(write, addr, wdata);
+    wait_until(WAIT_APB, ticket, 0, 4000);
+    res = apb_results[ticket];
+  endtask
+
+  task automatic reg_read(logic [11:0] addr, output logic [31:0] data, output bit error);
+    apb_result_t res;
+    apb_do(1'b0, addr, '0, res);
+    check_waits(addr, res);
+    data = res.rdata;
+    error = res.error;
+  endtask
+
+  task automatic expect_read(logic [11:0] addr, logic [31:0] expected, logic [31:0] mask = '1);
+    apb_result_t res;
+    apb_do(1'b0, addr, '0, res);
+    check_read(addr, res, expected, mask);
+  endtask
+
+  task automatic expect_write(logic [11:0] addr, logic [31:0] data);
+    apb_result_t res;
+    apb_do(1'b1, addr, data, res);
+    check_waits(addr, res);
+    if (res.error) fail($sformatf("write of %h got PSLVERR (%s)", addr, apb_when(res)));
+  endtask
+
+  task automatic expect_error(bit write, logic [11:0] addr);
+    apb_result_t res;
+    apb_do(write, addr, stim.rand32(), res);
+    check_error(write, addr, res);
+  endtask
+
+  task automatic scratch_write(logic [31:0] value);
+    expect_write(REG_SCRATCH, value);
+    scratch_value = value;
+  endtask
+
+  task automatic control_write(logic [31:0] value);
+    apb_result_t res;
+    apb_do(1'b1, REG_CONTROL, value, res);
+    control_changed(value, res);
+  endtask
+
+  function automatic void check_parity_count(logic [31:0] data, bit error);
+    if (error) fail("read of PARITY_ERRORS got PSLVERR");
+    else if (data < parity_low || data > parity_high)
+      fail($sformatf("PARITY_ERRORS is %0d, outside %0d to %0d", data, parity_low, parity_high));
+    info($sformatf("counters: memory %0d, coherent %0d, overflow %0d, notice errors %0d, ingress errors %0d, completion errors %0d, parity %0d (%0d to %0d)",
+                   exp_mem, exp_coh, exp_overflow, exp_notice_err, exp_ingress_err, exp_cpl_err, data, parity_low, parity_high));
+  endfunction
 
   task automatic check_counters();
     logic [31:0] data;
@@ -1219,150 +1323,75 @@ module iwa_tb;
     expect_read(REG_INGRESS_ERRORS, 32'(exp_ingress_err));
     expect_read(REG_CPL_ERRORS, 32'(exp_cpl_err));
     reg_read(REG_PARITY_ERRORS, data, error);
-    if (error) fail("read of PARITY_ERRORS got PSLVERR");
-    else if (data < parity_low || data > parity_high)
-      fail($sformatf("PARITY_ERRORS is %0d, outside %0d to %0d", data, parity_low, parity_high));
-    info($sformatf("counters: memory %0d, coherent %0d, overflow %0d, notice errors %0d, ingress errors %0d, completion errors %0d, parity %0d (%0d to %0d)",
-                   exp_mem, exp_coh, exp_overflow, exp_notice_err, exp_ingress_err, exp_cpl_err, data, parity_low, parity_high));
+    check_parity_count(data, error);
   endtask
 
-  // stimulus
-  logic [TAG_W-1:0] fresh_tag = 30'h0100_0000;
+  // background APB read
+  int bg_ticket = 0;
 
-  function automatic logic [39:0] fresh_line(int slice, int set = -1);
-    fresh_tag = fresh_tag + 1;
-    return line_addr(slice, (set < 0) ? rand_range(0, SETS - 1) : set, fresh_tag);
+  function automatic void background_read(logic [11:0] addr);
+    bg_ticket = apb_submit(1'b0, addr, '0);
   endfunction
 
-  function automatic void push_write(int port, logic [39:0] addr, bit force_coh = 1'b0, int gap_before = 0,
-                                     int gap_between = 0, longint not_before = 0, bit bounded = 1'b0,
-                                     bit bad_last = 1'b0);
-    ingress_item_t item;
-    item.hdr = {23'(rand32()), force_coh, addr};
-    item.beat0 = rand256();
-    item.beat1 = rand256();
-    item.orphan = 1'b0;
-    item.bad_last = bad_last;
-    item.bounded = bounded;
-    item.gap_before = gap_before;
-    item.gap_between = gap_between;
-    item.not_before = not_before;
-    ig_queue[port].push_back(item);
+  function automatic void push_fillers(int e);
+    credit_hold[e] = 1'b1;
+    for (int k = 0; k < EGRESS_CREDITS; k++) stim.push_write(2 * e, stim.fresh_line(0), 1'b1);
   endfunction
-
-  function automatic void push_orphan(int port);
-    ingress_item_t item;
-    item.hdr = {rand32(), rand32()};
-    item.beat0 = rand256();
-    item.beat1 = '0;
-    item.orphan = 1'b1;
-    item.bad_last = 1'b0;
-    item.bounded = 1'b0;
-    item.gap_before = 1;
-    item.gap_between = 0;
-    item.not_before = 0;
-    ig_queue[port].push_back(item);
-  endfunction
-
-  function automatic void push_notice(bit alloc, logic [39:0] addr, int gap = 0, longint not_before = 0);
-    notice_item_t n;
-    n.alloc = alloc;
-    n.addr = addr;
-    n.gap = gap;
-    n.not_before = not_before;
-    notice_q.push_back(n);
-  endfunction
-
-  task automatic wait_cycles(int n);
-    repeat (n) @(posedge clk);
-  endtask
-
-  task automatic wait_ingress_taken(int limit = 20000);
-    int n = 0;
-    forever begin
-      bit busy = 1'b0;
-      for (int p = 0; p < NUM_PORTS; p++) begin
-        if (ig_queue[p].size() > 0 || ig_state[p] != IG_IDLE) busy = 1'b1;
-      end
-      if (!busy) break;
-      @(posedge clk);
-      n++;
-      if (n > limit) begin
-        fail("ingress drivers still hold writes at the end of the wait");
-        break;
-      end
-    end
-  endtask
-
-  task automatic wait_notices_taken(int limit = 20000);
-    int n = 0;
-    while (notice_q.size() > 0 || nt_state != NT_IDLE) begin
-      @(posedge clk);
-      n++;
-      if (n > limit) begin
-        fail("notices still waiting at the end of the wait");
-        break;
-      end
-    end
-  endtask
 
   // latest notice edge
   function automatic longint last_notice_edge();
     return (notice_log.size() > 0) ? notice_log[notice_log.size() - 1].t : -1;
   endfunction
 
-  task automatic drain(int limit = 20000);
-    int n = 0;
+  function automatic void release_holds();
     credit_hold = '{default: 1'b0};
     cpl_hold = '0;
     held_rec.delete();
     hold_line.delete();
-    while (!bench_idle()) begin
-      @(posedge clk);
-      n++;
-      if (n > limit) begin
-        fail("drain: lines, notices or completions still outstanding");
-        break;
-      end
-    end
+  endfunction
+
+  task automatic drain(int limit = 20000);
+    release_holds();
+    wait_until(WAIT_IDLE, 0, 0, limit);
     wait_cycles(20);
-    judge_epoch();
+    judge_request = 1'b1;
+    wait_until(WAIT_JUDGED);
   endtask
 
   task automatic wait_init();
-    int n = 0;
-    while (!(ig_ready === '1 && upd_ready === 1'b1)) begin
-      @(posedge clk);
-      n++;
-      if (n > INIT_LIMIT + RESET_CYCLES) begin
-        fail("ready outputs did not rise after the core reset");
-        end_run();
-      end
-    end
+    wait_until(WAIT_INIT, 0, 0, INIT_LIMIT + RESET_CYCLES);
+    if (wait_failed) end_run();
     info($sformatf("initialization done: ready outputs high at edge %0d, %0d cycles after the core reset ended", cycle, cycle - reset_rise_edge));
   endtask
 
   task automatic core_reset(int hold = RESET_CYCLES);
     core_reset_req = 1'b1;
-    while (rst_n) @(posedge clk);
+    wait_until(WAIT_RESET_LOW);
     wait_cycles(hold);
     core_reset_req = 1'b0;
-    while (!rst_n) @(posedge clk);
+    wait_until(WAIT_RESET_HIGH);
   endtask
 
   // hold egress credits
   task automatic use_up_credits(int e);
-    int n = 0;
-    credit_hold[e] = 1'b1;
-    for (int k = 0; k < EGRESS_CREDITS; k++) push_write(2 * e, fresh_line(0), 1'b1);
-    while (eg_credits[e] > 0) begin
-      @(posedge clk);
-      n++;
-      if (n > 2000) begin
-        fail($sformatf("bench: egress %0d credits were not used up", e));
-        break;
-      end
-    end
+    push_fillers(e);
+    wait_until(WAIT_CREDITS_USED, e, 0, 2000);
+  endtask
+
+  task automatic wait_ingress_taken(int limit = 20000);
+    wait_until(WAIT_INGRESS, 0, 0, limit);
+  endtask
+
+  task automatic wait_notices_taken(int limit = 20000);
+    wait_until(WAIT_NOTICES, 0, 0, limit);
+  endtask
+
+  task automatic wait_left(logic [39:0] addr);
+    wait_until(WAIT_LEFT, longint'(addr), 0, 4000);
+  endtask
+
+  task automatic wait_held(int s, int count);
+    wait_until(WAIT_HELD, s, count, 2000);
   endtask
 
   function automatic real mean_interval(int p, int skip);
@@ -1375,46 +1404,6 @@ module iwa_tb;
     for (int p = 0; p < NUM_PORTS; p++) accept_times[p].delete();
   endfunction
 
-  function automatic int last_write_of(logic [39:0] addr);
-    longint key = longint'(addr);
-    if (!line_index.exists(key) || line_index[key].size() == 0) return -1;
-    return line_index[key][line_index[key].size() - 1];
-  endfunction
-
-  task automatic wait_left(logic [39:0] addr, int limit = 4000);
-    int n = 0;
-    int i = last_write_of(addr);
-    while (i < 0 || writes[i].t_egress < 0) begin
-      @(posedge clk);
-      n++;
-      i = last_write_of(addr);
-      if (n > limit) begin
-        fail($sformatf("bench: line %h did not leave", addr));
-        return;
-      end
-    end
-  endtask
-
-  task automatic wait_held(int s, int count, int limit = 2000);
-    int n = 0;
-    while (slice_held(s) > count) begin
-      @(posedge clk);
-      n++;
-      if (n > limit) begin
-        fail($sformatf("bench: slice %0d still holds %0d coherent writes", s, slice_held(s)));
-        return;
-      end
-    end
-  endtask
-
-  function automatic int slice_held(int s);
-    int count = 0;
-    for (int k = 0; k < 256; k++) begin
-      if (k[7:6] == s[1:0] && id_holder[k] >= 0) count++;
-    end
-    return count;
-  endfunction
-
   // boot
   task automatic boot();
     repeat (4) @(negedge apb_clk);
@@ -1422,7 +1411,7 @@ module iwa_tb;
     apb_rst_n = 1'b1;
     wait_cycles(RESET_CYCLES);
     core_reset_req = 1'b0;
-    while (!rst_n) @(posedge clk);
+    wait_until(WAIT_RESET_HIGH);
     wait_init();
     expect_read(REG_ID, ID_EXPECTED);
     expect_read(REG_STATUS, 32'h1, 32'h1);
@@ -1466,9 +1455,9 @@ module iwa_tb;
     // cached lines
     for (int s = 0; s < NUM_SLICES; s++) begin
       for (int k = 0; k < 32; k++) begin
-        hot[s][k] = line_addr(s, rand_range(0, SETS - 1), 30'h3000_0000 + 30'(s * 32 + k));
+        hot[s][k] = line_addr(s, stim.rand_range(0, SETS - 1), 30'h3000_0000 + 30'(s * 32 + k));
         hot_in[s][k] = 1'b1;
-        push_notice(1'b1, hot[s][k]);
+        stim.push_notice(1'b1, hot[s][k]);
       end
     end
     wait_notices_taken();
@@ -1478,7 +1467,7 @@ module iwa_tb;
     for (int p = 0; p < NUM_PORTS; p++) stream_index[p] = 0;
     for (int k = 0; k < per_port; k++) begin
       for (int p = 0; p < NUM_PORTS; p++) begin
-        int r = rand_range(0, 99);
+        int r = stim.rand_range(0, 99);
         logic [39:0] a;
         bit f = 1'b0;
         bit free = 1'b0;
@@ -1486,9 +1475,9 @@ module iwa_tb;
           a = stream_line(p, stream_index[p]++);
           f = 1'b1;
         end else if (r >= 65 && r < 80) begin
-          a = hot[rand_range(0, NUM_SLICES - 1)][rand_range(0, 31)];
+          a = hot[stim.rand_range(0, NUM_SLICES - 1)][stim.rand_range(0, 31)];
         end else if (r >= 80 && r < 90 && k >= 4) begin
-          a = plan[(p + rand_range(1, NUM_PORTS - 1)) % NUM_PORTS][k - rand_range(1, 3)];
+          a = plan[(p + stim.rand_range(1, NUM_PORTS - 1)) % NUM_PORTS][k - stim.rand_range(1, 3)];
         end else if (r >= 90 && r < 95 && k >= 1) begin
           a = plan[p][k - 1];
         end else begin
@@ -1504,7 +1493,7 @@ module iwa_tb;
     // notices, slices in turn
     for (int n = 0; n < per_port; n++) begin
       int s = n % NUM_SLICES;
-      int r = rand_range(0, 9);
+      int r = stim.rand_range(0, 9);
       notice_item_t item;
       bit have = 1'b0;
       item.gap = 1;
@@ -1514,7 +1503,7 @@ module iwa_tb;
         while (later[n].size() > 0) later[n + 1].push_back(later[n].pop_front());
         have = 1'b1;
       end else if (r == 4 || r == 5) begin
-        int k = rand_range(0, 31);
+        int k = stim.rand_range(0, 31);
         if (hot_in[s][k]) begin
           notice_item_t back;
           item.alloc = 1'b0;
@@ -1524,7 +1513,7 @@ module iwa_tb;
           back.addr = hot[s][k];
           back.gap = 1;
           back.not_before = 0;
-          later[n + rand_range(20, 60)].push_back(back);
+          later[n + stim.rand_range(20, 60)].push_back(back);
           have = 1'b1;
         end
       end else if (r >= 6) begin
@@ -1554,17 +1543,17 @@ module iwa_tb;
           item.addr = cold[s].pop_front();
         end else begin
           item.alloc = 1'b1;
-          item.addr = line_addr(s, rand_range(0, SETS - 1), 30'h2000_0000 + 30'(n));
+          item.addr = line_addr(s, stim.rand_range(0, SETS - 1), 30'h2000_0000 + 30'(n));
           cold[s].push_back(item.addr);
         end
       end
       item.gap = 1;
-      notice_q.push_back(item);
+      stim.notice_q.push_back(item);
     end
 
     clear_accept_times();
     for (int k = 0; k < per_port; k++) begin
-      for (int p = 0; p < NUM_PORTS; p++) push_write(p, plan[p][k], plan_force[p][k]);
+      for (int p = 0; p < NUM_PORTS; p++) stim.push_write(p, plan[p][k], plan_force[p][k]);
     end
     wait_ingress_taken();
 
@@ -1586,9 +1575,9 @@ module iwa_tb;
 
     // notices while disabled
     for (int k = 0; k < 64; k++) begin
-      logic [39:0] a = fresh_line(k % NUM_SLICES);
+      logic [39:0] a = stim.fresh_line(k % NUM_SLICES);
       cached.push_back(a);
-      push_notice(1'b1, a);
+      stim.push_notice(1'b1, a);
     end
     wait_notices_taken();
 
@@ -1597,11 +1586,11 @@ module iwa_tb;
     for (int k = 0; k < per_port; k++) begin
       for (int p = 0; p < NUM_PORTS; p++) begin
         logic [39:0] a;
-        if (k > 4 && rand_range(0, 19) == 0) a = recent[rand_range(0, recent.size() - 1)];
-        else a = fresh_line((p + k) % NUM_SLICES);
+        if (k > 4 && stim.rand_range(0, 19) == 0) a = recent[stim.rand_range(0, recent.size() - 1)];
+        else a = stim.fresh_line((p + k) % NUM_SLICES);
         recent.push_back(a);
         if (recent.size() > 8) void'(recent.pop_front());
-        push_write(p, a);
+        stim.push_write(p, a);
       end
     end
     wait_ingress_taken();
@@ -1615,8 +1604,8 @@ module iwa_tb;
     // hits after enabling
     control_write(32'h0000_000F);
     for (int k = 0; k < 64; k++) begin
-      push_write(k % NUM_PORTS, cached[k], 1'b0, 1);
-      push_write((k + 1) % NUM_PORTS, fresh_line(k % NUM_SLICES), 1'b0, 1);
+      stim.push_write(k % NUM_PORTS, cached[k], 1'b0, 1);
+      stim.push_write((k + 1) % NUM_PORTS, stim.fresh_line(k % NUM_SLICES), 1'b0, 1);
     end
     wait_ingress_taken();
   endtask
@@ -1625,13 +1614,12 @@ module iwa_tb;
   task automatic test_core_reset();
     logic [39:0] early [16];
     logic [39:0] cold [$];
-    int n = 0;
 
     control_write(32'h0000_000F);
     scratch_write(32'hC0DE_1234);
     for (int k = 0; k < 16; k++) begin
-      early[k] = fresh_line(k % NUM_SLICES);
-      push_notice(1'b1, early[k]);
+      early[k] = stim.fresh_line(k % NUM_SLICES);
+      stim.push_notice(1'b1, early[k]);
     end
     wait_notices_taken();
     wait_cycles(10);
@@ -1639,44 +1627,36 @@ module iwa_tb;
     // traffic with a split write
     for (int k = 0; k < 200; k++) begin
       for (int p = 0; p < NUM_PORTS; p++) begin
-        logic [39:0] a = (k % 5 == 0) ? early[rand_range(0, 15)] : fresh_line(rand_range(0, NUM_SLICES - 1));
-        push_write(p, a, 1'b0, 0, (p == 0 && k == 30) ? 400 : rand_range(0, 1));
+        logic [39:0] a = (k % 5 == 0) ? early[stim.rand_range(0, 15)] : stim.fresh_line(stim.rand_range(0, NUM_SLICES - 1));
+        stim.push_write(p, a, 1'b0, 0, (p == 0 && k == 30) ? 400 : stim.rand_range(0, 1));
       end
     end
     for (int k = 0; k < 150; k++) begin
-      logic [39:0] a = fresh_line(k % NUM_SLICES);
-      push_notice(1'b1, a, 1);
+      logic [39:0] a = stim.fresh_line(k % NUM_SLICES);
+      stim.push_notice(1'b1, a, 1);
       cold.push_back(a);
-      if (cold.size() > 8) push_notice(1'b0, cold.pop_front(), 1);
+      if (cold.size() > 8) stim.push_notice(1'b0, cold.pop_front(), 1);
     end
-    while (!(ig_state[0] == IG_BETWEEN && ig_cur[0].gap_between == 400 && ig_rec[0] >= 0)) begin
-      @(posedge clk);
-      n++;
-      if (n > 5000) begin
-        fail("bench: the long write on port 0 was not taken");
-        return;
-      end
-    end
+    wait_until(WAIT_SPLIT_WRITE, 0, 400, 5000);
     wait_cycles(5);
 
     // read waiting at the reset
     background_read(REG_MEM_WRITES);
-    wait_apb_access_phase();
+    wait_until(WAIT_ACCESS_PHASE);
     core_reset_req = 1'b1;
-    while (rst_n) @(posedge clk);
-    wait_background();
-    if (!bg_error || bg_data !== '0)
-      fail($sformatf("core register read waiting at the core reset ended with pslverr %b, prdata %h", bg_error, bg_data));
+    wait_until(WAIT_RESET_LOW);
+    wait_until(WAIT_APB, bg_ticket, 0, 4000);
+    check_error(1'b0, REG_MEM_WRITES, apb_results[bg_ticket]);
 
     // during the reset
     expect_error(1'b0, REG_STATUS);
     expect_error(1'b1, REG_CONTROL);
     expect_read(REG_SCRATCH, 32'hC0DE_1234);
     scratch_write(32'h5EED_0001);
-    push_notice(1'b1, fresh_line(3));
+    stim.push_notice(1'b1, stim.fresh_line(3));
     wait_cycles(4);
     core_reset_req = 1'b0;
-    while (!rst_n) @(posedge clk);
+    wait_until(WAIT_RESET_HIGH);
 
     // first accesses after reset
     expect_error(1'b0, REG_ID);
@@ -1687,26 +1667,18 @@ module iwa_tb;
     control_write(32'h0000_000F);
 
     // filter copy cleared
-    for (int k = 0; k < 16; k++) push_write(k % NUM_PORTS, early[k], 1'b0, 2);
+    for (int k = 0; k < 16; k++) stim.push_write(k % NUM_PORTS, early[k], 1'b0, 2);
     wait_ingress_taken();
     drain();
     check_counters();
 
     // second reset between beats
     for (int k = 0; k < 150; k++) begin
-      for (int p = 0; p < NUM_PORTS; p++) push_write(p, fresh_line(rand_range(0, NUM_SLICES - 1)), 1'b0, 0, rand_range(0, 1));
+      for (int p = 0; p < NUM_PORTS; p++) stim.push_write(p, stim.fresh_line(stim.rand_range(0, NUM_SLICES - 1)), 1'b0, 0, stim.rand_range(0, 1));
     end
-    for (int k = 0; k < 100; k++) push_notice(1'b1, fresh_line(k % NUM_SLICES), 1);
-    wait_cycles(rand_range(60, 120));
-    n = 0;
-    while (!((ig_rec[0] >= 0) + (ig_rec[1] >= 0) + (ig_rec[2] >= 0) + (ig_rec[3] >= 0) >= 2)) begin
-      @(posedge clk);
-      n++;
-      if (n > 1000) begin
-        fail("bench: no two ports between beats at once");
-        break;
-      end
-    end
+    for (int k = 0; k < 100; k++) stim.push_notice(1'b1, stim.fresh_line(k % NUM_SLICES), 1);
+    wait_cycles(stim.rand_range(60, 120));
+    wait_until(WAIT_BETWEEN_BEATS, 2, 0, 1000);
     info($sformatf("second core reset with ports between beats: %b%b%b%b", ig_rec[3] >= 0, ig_rec[2] >= 0, ig_rec[1] >= 0, ig_rec[0] >= 0));
     core_reset();
     wait_init();
@@ -1728,18 +1700,18 @@ module iwa_tb;
     control_write(32'h0000_000F);
     scratch_write(32'h1234_5678);
     for (int k = 0; k < 400; k++) begin
-      for (int p = 0; p < NUM_PORTS; p++) push_write(p, fresh_line(rand_range(0, NUM_SLICES - 1)), rand_range(0, 9) == 0);
+      for (int p = 0; p < NUM_PORTS; p++) stim.push_write(p, stim.fresh_line(stim.rand_range(0, NUM_SLICES - 1)), stim.rand_range(0, 9) == 0);
     end
-    for (int k = 0; k < 300; k++) push_notice(1'b1, fresh_line(k % NUM_SLICES), 1);
+    for (int k = 0; k < 300; k++) stim.push_notice(1'b1, stim.fresh_line(k % NUM_SLICES), 1);
     wait_cycles(150);
 
     // read in flight at reset
     background_read(REG_COH_WRITES);
-    wait_apb_access_phase();
+    wait_until(WAIT_ACCESS_PHASE);
     @(negedge apb_clk);
     apb_rst_n = 1'b0;
-    wait_background();
-    info($sformatf("read in flight at the APB reset %s", bg_aborted ? "was abandoned" : "ended before the reset"));
+    wait_until(WAIT_APB, bg_ticket, 0, 4000);
+    info($sformatf("read in flight at the APB reset %s", apb_results[bg_ticket].aborted ? "was abandoned" : "ended before the reset"));
     repeat (3) @(negedge apb_clk);
     @(posedge apb_clk);
     #(1.0);
@@ -1775,13 +1747,13 @@ module iwa_tb;
     cpl_hold[2] = 1'b1;
     stall_ok = 1'b1;
     clear_accept_times();
-    for (int k = 0; k < CONFLICT_ENTRIES + LINE_SLOTS + 8; k++) push_write(1, fresh_line(2));
-    for (int k = 0; k < 300; k++) push_write(0, fresh_line(0));
+    for (int k = 0; k < CONFLICT_ENTRIES + LINE_SLOTS + 8; k++) stim.push_write(1, stim.fresh_line(2));
+    for (int k = 0; k < 300; k++) stim.push_write(0, stim.fresh_line(0));
     wait_cycles(400);
     held = slice_held(2);
     info($sformatf("slice 2 holds %0d coherent writes with completions held", held));
     if (held != CONFLICT_ENTRIES) fail($sformatf("slice 2 stopped at %0d coherent writes in flight, expected %0d", held, CONFLICT_ENTRIES));
-    if (ig_queue[1].size() > 0 && ig_ready[1] !== 1'b0) fail("port 1 still ready with its slots full");
+    if (stim.ig_queue[1].size() > 0 && ig_ready[1] !== 1'b0) fail("port 1 still ready with its slots full");
     mean = mean_interval(0, 10);
     info($sformatf("port 0 to slice 0 meanwhile: mean interval %0.3f cycles", mean));
     if (mean > 2.0) fail($sformatf("port 0 slowed to %0.3f cycles by back-pressure in another slice", mean));
@@ -1801,7 +1773,7 @@ module iwa_tb;
     cpl_lat_min = 150;
     cpl_lat_max = 200;
     held_max[2] = 0;
-    for (int k = 0; k < 2 * CONFLICT_ENTRIES + 20; k++) push_write(1, fresh_line(2));
+    for (int k = 0; k < 2 * CONFLICT_ENTRIES + 20; k++) stim.push_write(1, stim.fresh_line(2));
     wait_ingress_taken();
     drain();
     info($sformatf("with completions after 150 to 200 cycles slice 2 held at most %0d", held_max[2]));
@@ -1813,9 +1785,9 @@ module iwa_tb;
     cpl_lat_max = 4;
     for (int k = 0; k < CONFLICT_ENTRIES; k++) begin
       for (int s = 0; s < NUM_SLICES; s++) begin
-        filled[s].push_back(fresh_line(s));
+        filled[s].push_back(stim.fresh_line(s));
         hold_line[longint'(filled[s][k])] = 1'b1;
-        push_write(s, filled[s][k], 1'b1);
+        stim.push_write(s, filled[s][k], 1'b1);
       end
     end
     wait_ingress_taken();
@@ -1825,21 +1797,21 @@ module iwa_tb;
       held_rec.delete(line_index[longint'(filled[s][0])][0]);
     end
     for (int k = 1; k < CONFLICT_ENTRIES; k++) begin
-      for (int s = 0; s < NUM_SLICES; s++) push_write(s, filled[s][k]);
+      for (int s = 0; s < NUM_SLICES; s++) stim.push_write(s, filled[s][k]);
       wait_ingress_taken();
       for (int s = 0; s < NUM_SLICES; s++) wait_held(s, CONFLICT_ENTRIES - 1);
     end
     for (int s = 0; s < NUM_SLICES; s++) begin
-      extra[s] = fresh_line(s);
+      extra[s] = stim.fresh_line(s);
       hold_line[longint'(extra[s])] = 1'b1;
-      push_write(s, extra[s], 1'b1);
+      stim.push_write(s, extra[s], 1'b1);
     end
     wait_ingress_taken();
     for (int s = 0; s < NUM_SLICES; s++) begin
       wait_left(extra[s]);
       held_rec.delete(line_index[longint'(filled[s][1])][0]);
       wait_held(s, CONFLICT_ENTRIES - 1);
-      push_write(s, extra[s]);
+      stim.push_write(s, extra[s]);
     end
     wait_ingress_taken();
     for (int s = 0; s < NUM_SLICES; s++) wait_left(extra[s]);
@@ -1862,14 +1834,14 @@ module iwa_tb;
     real rate;
 
     latency_max[slice] = 0;
-    for (int n = 0; n < 100; n++) begin
-      logic [39:0] a = fresh_line(slice);
-      push_notice(1'b1, a);
-      if (n >= 8) push_notice(1'b0, burst[n - 8]);
+    for (int n = 0; n < 64; n++) begin
+      logic [39:0] a = stim.fresh_line(slice);
+      stim.push_notice(1'b1, a);
+      if (n >= 8) stim.push_notice(1'b0, burst[n - 8]);
       burst.push_back(a);
     end
-    for (int k = 0; k < 100; k++) begin
-      for (int p = 0; p < NUM_PORTS; p++) push_write(p, (k % 10 == 5) ? burst[k + p] : fresh_line(slice));
+    for (int k = 0; k < 60; k++) begin
+      for (int p = 0; p < NUM_PORTS; p++) stim.push_write(p, (k % 10 == 5) ? burst[k + p] : stim.fresh_line(slice));
     end
     wait_ingress_taken();
     wait_notices_taken();
@@ -1901,20 +1873,19 @@ module iwa_tb;
     real worst;
 
     control_write(32'h0000_000F);
-    notice_burst(1);
-    notice_burst(0);
+    for (int slice = 0; slice < NUM_SLICES; slice++) notice_burst(slice);
 
     // burst beside other slices
     clear_accept_times();
     burst.delete();
     for (int n = 0; n < 200; n++) begin
-      logic [39:0] a = fresh_line(1);
-      push_notice(1'b1, a);
-      if (n >= 8) push_notice(1'b0, burst[n - 8]);
+      logic [39:0] a = stim.fresh_line(1);
+      stim.push_notice(1'b1, a);
+      if (n >= 8) stim.push_notice(1'b0, burst[n - 8]);
       burst.push_back(a);
     end
     for (int k = 0; k < 200; k++) begin
-      for (int p = 0; p < NUM_PORTS; p++) push_write(p, fresh_line((p + k) % 3 == 0 ? 0 : (p + k) % 3 + 1));
+      for (int p = 0; p < NUM_PORTS; p++) stim.push_write(p, stim.fresh_line((p + k) % 3 == 0 ? 0 : (p + k) % 3 + 1));
     end
     wait_ingress_taken();
     report_intervals("notice burst in slice 1, writes elsewhere", 20, worst);
@@ -1935,63 +1906,63 @@ module iwa_tb;
     // lookup and allocation, all offsets
     for (int off = -8; off <= 8; off++) begin
       int s = (off + 8) % NUM_SLICES;
-      int set = rand_range(0, SETS - 1);
-      logic [39:0] looked = fresh_line(s, set);
-      logic [39:0] cached = fresh_line(s, set);
+      int set = stim.rand_range(0, SETS - 1);
+      logic [39:0] looked = stim.fresh_line(s, set);
+      logic [39:0] cached = stim.fresh_line(s, set);
       longint base = cycle + 20;
-      push_notice(1'b1, cached, 0, base);
-      push_write(0, looked, 1'b0, 0, 0, base + off);
+      stim.push_notice(1'b1, cached, 0, base);
+      stim.push_write(0, looked, 1'b0, 0, 0, base + off);
       wait_cycles(60);
-      push_write(1, cached, 1'b0, 0, 0, 0, 1'b1);
-      push_write(2, looked, 1'b0, 0, 0, 0, 1'b1);
+      stim.push_write(1, cached, 1'b0, 0, 0, 0, 1'b1);
+      stim.push_write(2, looked, 1'b0, 0, 0, 0, 1'b1);
       wait_cycles(40);
     end
 
     // two notices back to back
     for (int s = 0; s < NUM_SLICES; s++) begin
-      int set = rand_range(0, SETS - 1);
-      logic [39:0] first = fresh_line(s, set);
-      logic [39:0] second = fresh_line(s, set);
-      logic [39:0] third = fresh_line(s, set);
-      push_notice(1'b1, first);
-      push_notice(1'b1, second);
+      int set = stim.rand_range(0, SETS - 1);
+      logic [39:0] first = stim.fresh_line(s, set);
+      logic [39:0] second = stim.fresh_line(s, set);
+      logic [39:0] third = stim.fresh_line(s, set);
+      stim.push_notice(1'b1, first);
+      stim.push_notice(1'b1, second);
       wait_notices_taken();
       wait_cycles(10);
-      push_write(s, first);
-      push_write((s + 1) % NUM_PORTS, second);
+      stim.push_write(s, first);
+      stim.push_write((s + 1) % NUM_PORTS, second);
       wait_ingress_taken();
       wait_cycles(40);
-      push_notice(1'b0, first);
-      push_notice(1'b0, second);
-      push_notice(1'b1, third);
-      push_notice(1'b0, third);
+      stim.push_notice(1'b0, first);
+      stim.push_notice(1'b0, second);
+      stim.push_notice(1'b1, third);
+      stim.push_notice(1'b0, third);
       wait_notices_taken();
       wait_cycles(10);
-      push_write(s, first);
-      push_write((s + 1) % NUM_PORTS, second);
-      push_write((s + 2) % NUM_PORTS, third);
+      stim.push_write(s, first);
+      stim.push_write((s + 1) % NUM_PORTS, second);
+      stim.push_write((s + 2) % NUM_PORTS, third);
       wait_ingress_taken();
       wait_cycles(40);
     end
 
     // nine allocations, nine evictions
-    x = rand_range(0, SETS - 1);
+    x = stim.rand_range(0, SETS - 1);
     for (int k = 0; k < 9; k++) begin
-      nine[k] = fresh_line(3, x);
-      push_notice(1'b1, nine[k]);
+      nine[k] = stim.fresh_line(3, x);
+      stim.push_notice(1'b1, nine[k]);
     end
     wait_notices_taken();
     wait_cycles(10);
-    for (int k = 0; k < 9; k++) push_write(k % NUM_PORTS, nine[k]);
-    push_write(1, fresh_line(3, x));
+    for (int k = 0; k < 9; k++) stim.push_write(k % NUM_PORTS, nine[k]);
+    stim.push_write(1, stim.fresh_line(3, x));
     wait_ingress_taken();
     wait_cycles(80);
-    for (int k = 8; k >= 0; k--) push_notice(1'b0, nine[k]);
+    for (int k = 8; k >= 0; k--) stim.push_notice(1'b0, nine[k]);
     wait_notices_taken();
     wait_cycles(10);
-    push_write(2, nine[0]);
-    push_write(3, nine[8]);
-    push_write(0, fresh_line(3, x));
+    stim.push_write(2, nine[0]);
+    stim.push_write(3, nine[8]);
+    stim.push_write(0, stim.fresh_line(3, x));
     wait_ingress_taken();
     drain();
 
@@ -1999,23 +1970,23 @@ module iwa_tb;
     cpl_lat_min = 1;
     cpl_lat_max = 4;
     for (int k = 0; k < 64; k++) begin
-      load.push_back(fresh_line(2));
-      push_notice(1'b1, load[k]);
+      load.push_back(stim.fresh_line(2));
+      stim.push_notice(1'b1, load[k]);
     end
     wait_notices_taken();
     wait_cycles(20);
     for (int k = 0; k < 300; k++) begin
-      for (int p = 1; p < NUM_PORTS; p++) push_write(p, load[rand_range(0, 63)]);
+      for (int p = 1; p < NUM_PORTS; p++) stim.push_write(p, load[stim.rand_range(0, 63)]);
     end
     wait_cycles(40);
     for (int round = 0; round < 6; round++) begin
-      logic [39:0] evicted = fresh_line(2);
-      push_notice(1'b1, evicted);
+      logic [39:0] evicted = stim.fresh_line(2);
+      stim.push_notice(1'b1, evicted);
       wait_notices_taken();
       wait_cycles(30);
-      push_notice(1'b0, evicted);
+      stim.push_notice(1'b0, evicted);
       wait_notices_taken();
-      push_write(0, evicted, 1'b0, 0, 0, last_notice_edge() + VIS_DECISION - 1);
+      stim.push_write(0, evicted, 1'b0, 0, 0, last_notice_edge() + VIS_DECISION - 1);
       wait_cycles(30);
     end
     wait_ingress_taken();
@@ -2026,14 +1997,14 @@ module iwa_tb;
     // queue near full
     for (int round = 0; round < 8; round++) begin
       for (int k = 0; k < 30; k++) begin
-        logic [39:0] a = fresh_line(3, rand_range(0, 127));
-        push_notice(1'b1, a);
-        push_notice(1'b0, a);
+        logic [39:0] a = stim.fresh_line(3, stim.rand_range(0, 127));
+        stim.push_notice(1'b1, a);
+        stim.push_notice(1'b0, a);
       end
-      probe.push_back(fresh_line(3, 128 + round));
-      probe.push_back(fresh_line(3, 128 + round));
-      push_notice(1'b1, probe[2 * round]);
-      push_notice(1'b1, probe[2 * round + 1]);
+      probe.push_back(stim.fresh_line(3, 128 + round));
+      probe.push_back(stim.fresh_line(3, 128 + round));
+      stim.push_notice(1'b1, probe[2 * round]);
+      stim.push_notice(1'b1, probe[2 * round + 1]);
       probes += 2;
     end
     n = 0;
@@ -2041,7 +2012,7 @@ module iwa_tb;
       @(posedge clk);
       for (int k = notice_log.size() - 1; k >= 0 && k >= notice_log.size() - 4; k--) begin
         if (seen < probes && notice_log[k].addr == probe[seen] && notice_log[k].alloc) begin
-          push_write(seen % NUM_PORTS, probe[seen], 1'b0, 0, 0, notice_log[k].t + VIS_DECISION - 1);
+          stim.push_write(seen % NUM_PORTS, probe[seen], 1'b0, 0, 0, notice_log[k].t + VIS_DECISION - 1);
           seen++;
         end
       end
@@ -2057,6 +2028,7 @@ module iwa_tb;
 
   // stale memory decisions
   task automatic test_stale_memory();
+    logic [39:0] held_lines [NUM_SLICES];
     int offsets [10] = '{-2, 0, 2, 4, 6, 8, 10, 14, 20, 40};
     logic [39:0] line;
 
@@ -2064,10 +2036,10 @@ module iwa_tb;
     foreach (offsets[k]) begin
       longint base;
       use_up_credits(0);
-      line = fresh_line(1 + k % 3);
+      line = stim.fresh_line(1 + k % 3);
       base = cycle + 10;
-      push_write(1, line, 1'b0, 0, 0, base, 1'b1);
-      push_notice(1'b1, line, 0, base + offsets[k]);
+      stim.push_write(1, line, 1'b0, 0, 0, base, 1'b1);
+      stim.push_notice(1'b1, line, 0, base + offsets[k]);
       wait_cycles(70);
       credit_hold[0] = 1'b0;
       wait_cycles(60);
@@ -2076,23 +2048,42 @@ module iwa_tb;
     end
     drain();
 
+    // allocation around the start of the egress transfer
+    for (int d = -12; d <= 4; d++) begin
+      longint credit_edge;
+      int i;
+      use_up_credits(0);
+      line = stim.fresh_line(1 + (d + 12) % 3);
+      stim.push_write(1, line);
+      wait_cycles(30);
+      credit_edge = cycle + 10;
+      stim.push_notice(1'b1, line, 0, credit_edge + d);
+      wait_cycles(10);
+      credit_hold[0] = 1'b0;
+      wait_left(line);
+      i = last_write_of(line);
+      info($sformatf("allocation %0d cycles before the line left: %s, coherent %b", writes[i].t_egress - last_notice_edge(), describe(i), writes[i].coherent));
+      wait_cycles(20);
+    end
+    drain();
+
     // revokes from every port in every slice
     for (int p = 0; p < NUM_PORTS; p++) begin
       for (int s = 0; s < NUM_SLICES; s++) begin
         longint base;
         use_up_credits(p / 2);
-        line = fresh_line(s);
+        line = stim.fresh_line(s);
         hold_line[longint'(line)] = 1'b1;
         base = cycle + 10;
-        push_write(p, line, 1'b0, 0, 0, base, 1'b1);
-        push_notice(1'b1, line, 0, base + 2 * VIS_EGRESS);
+        stim.push_write(p, line, 1'b0, 0, 0, base, 1'b1);
+        stim.push_notice(1'b1, line, 0, base + 2 * VIS_EGRESS);
         wait_cycles(60);
         credit_hold[p / 2] = 1'b0;
         wait_left(line);
         if (!writes[last_write_of(line)].coherent) fail($sformatf("%s was not revoked", describe(last_write_of(line))));
 
         // the revoked write stays in flight until its completion
-        push_write((p + 1) % NUM_PORTS, line);
+        stim.push_write((p + 1) % NUM_PORTS, line);
         wait_ingress_taken();
         wait_left(line);
         held_rec.delete(line_index[longint'(line)][0]);
@@ -2100,10 +2091,26 @@ module iwa_tb;
     end
     drain();
 
+    // memory writes held while coherent lines leave the other egress port
+    use_up_credits(1);
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      held_lines[s] = stim.fresh_line(s);
+      stim.push_write(3, held_lines[s], 1'b0, 0, 0, 0, 1'b1);
+    end
+    wait_ingress_taken();
+    for (int k = 0; k < 96; k++) stim.push_write(k % 2, stim.fresh_line(k % NUM_SLICES), 1'b1);
+    wait_ingress_taken();
+    wait_cycles(40);
+    for (int s = 0; s < NUM_SLICES; s++) stim.push_write(2, held_lines[s], 1'b0, 0, 0, 0, 1'b1);
+    wait_ingress_taken();
+    wait_cycles(40);
+    credit_hold[1] = 1'b0;
+    drain();
+
     // tracker full
     for (int s = 0; s < NUM_SLICES; s++) begin
       use_up_credits(1);
-      for (int k = 0; k < TRACKER_ENTRIES + 4; k++) push_write(3, fresh_line(s), 1'b0, 0, 0, 0, 1'b1);
+      for (int k = 0; k < TRACKER_ENTRIES + 4; k++) stim.push_write(3, stim.fresh_line(s), 1'b0, 0, 0, 0, 1'b1);
       wait_ingress_taken();
       wait_cycles(60);
       credit_hold[1] = 1'b0;
@@ -2111,10 +2118,10 @@ module iwa_tb;
     end
 
     // allocation after leaving
-    line = fresh_line(2);
-    push_write(2, line);
+    line = stim.fresh_line(2);
+    stim.push_write(2, line);
     drain();
-    push_notice(1'b1, line);
+    stim.push_notice(1'b1, line);
     wait_notices_taken();
   endtask
 
@@ -2123,110 +2130,122 @@ module iwa_tb;
     logic [39:0] lines [10];
     logic [39:0] parity_line;
     logic [39:0] second;
-    int x = rand_range(0, SETS - 1);
+    int x = stim.rand_range(0, SETS - 1);
     int x_sat = (x + 17) % SETS;
-    int y = rand_range(0, SETS - 1);
+    int y = stim.rand_range(0, SETS - 1);
     int y_evict = (y + 33) % SETS;
 
     control_write(32'h0000_000F);
 
     // ten allocations, eight ways
     for (int k = 0; k < 10; k++) begin
-      lines[k] = fresh_line(2, x);
-      push_notice(1'b1, lines[k]);
+      lines[k] = stim.fresh_line(2, x);
+      stim.push_notice(1'b1, lines[k]);
     end
     wait_notices_taken();
     wait_cycles(10);
-    push_write(0, lines[9]);
-    push_write(1, lines[0]);
-    push_write(2, fresh_line(2, x));
+    stim.push_write(0, lines[9]);
+    stim.push_write(1, lines[0]);
+    stim.push_write(2, stim.fresh_line(2, x));
     wait_ingress_taken();
     wait_cycles(60);
 
     // unmatched evictions
-    push_notice(1'b0, lines[9]);
-    push_notice(1'b0, lines[8]);
+    stim.push_notice(1'b0, lines[9]);
+    stim.push_notice(1'b0, lines[8]);
     wait_notices_taken();
     wait_cycles(10);
-    push_write(3, fresh_line(2, x));
-    push_write(0, lines[9]);
+    stim.push_write(3, stim.fresh_line(2, x));
+    stim.push_write(0, lines[9]);
     wait_ingress_taken();
     wait_cycles(60);
-    for (int k = 0; k < 8; k++) push_notice(1'b0, lines[k]);
+    for (int k = 0; k < 8; k++) stim.push_notice(1'b0, lines[k]);
     wait_notices_taken();
     wait_cycles(10);
-    push_write(1, lines[0]);
+    stim.push_write(1, lines[0]);
     wait_ingress_taken();
     wait_cycles(60);
 
     // overflow in every slice, duplicate into a full set
     for (int slice = 0; slice < NUM_SLICES; slice++) begin
-      int set = rand_range(0, SETS - 1);
+      int set = stim.rand_range(0, SETS - 1);
       logic [39:0] full_set [9];
-      for (int k = 0; k < 9; k++) begin
-        full_set[k] = fresh_line(slice, set);
-        push_notice(1'b1, full_set[k]);
+      for (int k = 0; k < 8; k++) begin
+        full_set[k] = stim.fresh_line(slice, set);
+        stim.push_notice(1'b1, full_set[k]);
       end
-      push_notice(1'b1, full_set[3]);
-      push_notice(1'b0, full_set[8]);
+      stim.push_notice(1'b1, full_set[3]);
       wait_notices_taken();
       wait_cycles(10);
-      push_write(slice, full_set[3]);
-      push_write((slice + 1) % NUM_PORTS, fresh_line(slice, set));
+      stim.push_write(slice, stim.fresh_line(slice, set));
+      wait_ingress_taken();
+      wait_cycles(40);
+      full_set[8] = stim.fresh_line(slice, set);
+      stim.push_notice(1'b1, full_set[8]);
+      wait_notices_taken();
+      wait_cycles(10);
+      stim.push_write(slice, stim.fresh_line(slice, set));
+      wait_ingress_taken();
+      wait_cycles(40);
+      stim.push_notice(1'b0, full_set[8]);
+      wait_notices_taken();
+      wait_cycles(10);
+      stim.push_write(slice, full_set[3]);
+      stim.push_write((slice + 1) % NUM_PORTS, stim.fresh_line(slice, set));
       wait_ingress_taken();
       wait_cycles(40);
     end
 
     // saturation until reset
-    for (int k = 0; k < 17; k++) push_notice(1'b1, fresh_line(2, x_sat));
-    for (int k = 0; k < 9; k++) push_notice(1'b0, fresh_line(2, x_sat));
+    for (int k = 0; k < 17; k++) stim.push_notice(1'b1, stim.fresh_line(2, x_sat));
+    for (int k = 0; k < 9; k++) stim.push_notice(1'b0, stim.fresh_line(2, x_sat));
     wait_notices_taken();
     wait_cycles(10);
-    push_write(2, fresh_line(2, x_sat));
+    stim.push_write(2, stim.fresh_line(2, x_sat));
     wait_ingress_taken();
     drain();
 
     // bad-parity way
     control_write(32'h0000_002F);
     wait_cycles(20);
-    parity_line = fresh_line(1, y);
-    push_notice(1'b1, parity_line);
+    parity_line = stim.fresh_line(1, y);
+    stim.push_notice(1'b1, parity_line);
     wait_notices_taken();
     wait_cycles(INJECT_GUARD + 20);
     control_write(32'h0000_000F);
     wait_cycles(20);
-    push_write(0, parity_line);
-    push_write(1, fresh_line(1, y));
+    stim.push_write(0, parity_line);
+    stim.push_write(1, stim.fresh_line(1, y));
     wait_ingress_taken();
     wait_cycles(60);
-    push_notice(1'b0, parity_line);
-    second = fresh_line(1, y);
-    push_notice(1'b1, second);
+    stim.push_notice(1'b0, parity_line);
+    second = stim.fresh_line(1, y);
+    stim.push_notice(1'b1, second);
     wait_notices_taken();
     wait_cycles(10);
-    push_write(2, second);
+    stim.push_write(2, second);
     wait_ingress_taken();
     wait_cycles(60);
-    push_notice(1'b0, second);
+    stim.push_notice(1'b0, second);
     wait_notices_taken();
     wait_cycles(10);
-    push_write(3, fresh_line(1, y));
+    stim.push_write(3, stim.fresh_line(1, y));
     wait_ingress_taken();
 
     // eviction under injection
-    second = fresh_line(1, y_evict);
-    push_notice(1'b1, second);
+    second = stim.fresh_line(1, y_evict);
+    stim.push_notice(1'b1, second);
     wait_notices_taken();
     wait_cycles(INJECT_GUARD + 20);
     control_write(32'h0000_002F);
     wait_cycles(20);
-    push_notice(1'b0, second);
+    stim.push_notice(1'b0, second);
     wait_notices_taken();
     wait_cycles(INJECT_GUARD + 20);
     control_write(32'h0000_000F);
     wait_cycles(20);
-    push_write(0, second);
-    push_write(1, fresh_line(1, y_evict));
+    stim.push_write(0, second);
+    stim.push_write(1, stim.fresh_line(1, y_evict));
     wait_ingress_taken();
     drain();
     check_counters();
@@ -2235,9 +2254,9 @@ module iwa_tb;
     core_reset();
     wait_init();
     control_write(32'h0000_000F);
-    push_write(0, fresh_line(2, x_sat), 1'b0, 2);
-    push_write(1, fresh_line(1, y), 1'b0, 2);
-    push_write(2, fresh_line(1, y_evict), 1'b0, 2);
+    stim.push_write(0, stim.fresh_line(2, x_sat), 1'b0, 2);
+    stim.push_write(1, stim.fresh_line(1, y), 1'b0, 2);
+    stim.push_write(2, stim.fresh_line(1, y_evict), 1'b0, 2);
     wait_ingress_taken();
   endtask
 
@@ -2282,20 +2301,20 @@ module iwa_tb;
     wait_cycles(INJECT_GUARD);
 
     // framing errors
-    for (int p = 0; p < NUM_PORTS; p++) push_orphan(p);
-    push_write(2, fresh_line(3), 1'b0, 0, 0, 0, 1'b0, 1'b1);
-    push_write(2, fresh_line(0));
-    push_write(0, fresh_line(1), 1'b0, 0, 3);
-    push_orphan(0);
-    push_write(0, fresh_line(2));
+    for (int p = 0; p < NUM_PORTS; p++) stim.push_orphan(p);
+    stim.push_write(2, stim.fresh_line(3), 1'b0, 0, 0, 0, 1'b0, 1'b1);
+    stim.push_write(2, stim.fresh_line(0));
+    stim.push_write(0, stim.fresh_line(1), 1'b0, 0, 3);
+    stim.push_orphan(0);
+    stim.push_write(0, stim.fresh_line(2));
 
     // notice errors
-    line = fresh_line(0);
-    push_notice(1'b1, line);
-    push_notice(1'b1, line);
-    push_notice(1'b0, fresh_line(0));
-    push_notice(1'b0, line);
-    push_notice(1'b0, line);
+    line = stim.fresh_line(0);
+    stim.push_notice(1'b1, line);
+    stim.push_notice(1'b1, line);
+    stim.push_notice(1'b0, stim.fresh_line(0));
+    stim.push_notice(1'b0, line);
+    stim.push_notice(1'b0, line);
     wait_notices_taken();
     wait_ingress_taken();
     drain();
@@ -2316,7 +2335,7 @@ module iwa_tb;
     wait_cycles(20);
 
     // duplicate completion
-    push_write(1, fresh_line(1), 1'b1);
+    stim.push_write(1, stim.fresh_line(1), 1'b1);
     drain();
     trk = writes[writes.size() - 1].trk;
     c.trk = trk;
@@ -2328,7 +2347,7 @@ module iwa_tb;
     wait_cycles(10);
     credit_hold[0] = 1'b1;
     lines_before = eg_lines[0];
-    for (int k = 0; k < EGRESS_CREDITS + 4; k++) push_write(k % 2, fresh_line(k % NUM_SLICES), 1'b1);
+    for (int k = 0; k < EGRESS_CREDITS + 4; k++) stim.push_write(k % 2, stim.fresh_line(k % NUM_SLICES), 1'b1);
     wait_cycles(120);
     info($sformatf("egress 0 sent %0d lines on %0d credits", eg_lines[0] - lines_before, EGRESS_CREDITS));
     if (eg_lines[0] - lines_before != EGRESS_CREDITS)
@@ -2348,16 +2367,16 @@ module iwa_tb;
 
     // one port, first held
     use_up_credits(0);
-    line = fresh_line(1);
-    push_write(0, line, 1'b0, 0, 0, 0, 1'b1);
-    push_write(0, line, 1'b0, 0, 0, 0, 1'b1);
+    line = stim.fresh_line(1);
+    stim.push_write(0, line, 1'b0, 0, 0, 0, 1'b1);
+    stim.push_write(0, line, 1'b0, 0, 0, 0, 1'b1);
     wait_ingress_taken();
     wait_cycles(40);
     credit_hold[0] = 1'b0;
     wait_cycles(40);
     use_up_credits(0);
-    line = fresh_line(2);
-    for (int k = 0; k < 3; k++) push_write(1, line, 1'b0, 0, 0, 0, 1'b1);
+    line = stim.fresh_line(2);
+    for (int k = 0; k < 3; k++) stim.push_write(1, line, 1'b0, 0, 0, 0, 1'b1);
     wait_ingress_taken();
     wait_cycles(40);
     credit_hold[0] = 1'b0;
@@ -2365,9 +2384,9 @@ module iwa_tb;
 
     // forced write in flight
     cpl_hold[3] = 1'b1;
-    line = fresh_line(3);
-    push_write(2, line, 1'b1, 0, 0, 0, 1'b1);
-    push_write(2, line, 1'b0, 0, 0, 0, 1'b1);
+    line = stim.fresh_line(3);
+    stim.push_write(2, line, 1'b1, 0, 0, 0, 1'b1);
+    stim.push_write(2, line, 1'b0, 0, 0, 0, 1'b1);
     wait_cycles(80);
     cpl_hold[3] = 1'b0;
     drain();
@@ -2376,9 +2395,9 @@ module iwa_tb;
     for (int stagger = 0; stagger < 2; stagger++) begin
       use_up_credits(0);
       use_up_credits(1);
-      line = fresh_line(1 + stagger);
+      line = stim.fresh_line(1 + stagger);
       base = cycle + 10;
-      for (int p = 0; p < NUM_PORTS; p++) push_write(p, line, 1'b0, 0, 0, base + stagger * p, 1'b1);
+      for (int p = 0; p < NUM_PORTS; p++) stim.push_write(p, line, 1'b0, 0, 0, base + stagger * p, 1'b1);
       wait_cycles(60);
       credit_hold = '{default: 1'b0};
       drain();
@@ -2391,16 +2410,16 @@ module iwa_tb;
     end
 
     // memory again after completion
-    line = fresh_line(2);
-    push_write(3, line, 1'b1);
+    line = stim.fresh_line(2);
+    stim.push_write(3, line, 1'b1);
     drain();
-    push_write(2, line, 1'b0, 0, 0, 0, 1'b1);
+    stim.push_write(2, line, 1'b0, 0, 0, 0, 1'b1);
     drain();
 
     // shared lines at full rate
-    for (int s = 0; s < NUM_SLICES; s++) shared[s] = fresh_line(s);
+    for (int s = 0; s < NUM_SLICES; s++) shared[s] = stim.fresh_line(s);
     for (int k = 0; k < 200; k++) begin
-      for (int p = 0; p < NUM_PORTS; p++) push_write(p, shared[(k + p) % NUM_SLICES]);
+      for (int p = 0; p < NUM_PORTS; p++) stim.push_write(p, shared[(k + p) % NUM_SLICES]);
     end
     wait_ingress_taken();
   endtask
@@ -2461,8 +2480,7 @@ module iwa_tb;
     void'($value$plusargs("period_ns=%f", clk_period_ns));
     trace_rule = $test$plusargs("trace_rule");
     x_all = $test$plusargs("x_all");
-    rng_state = rng_state ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);
-    for (int k = 0; k < 8; k++) void'(rand32());
+    stim = new(seed);
     half = $floor(clk_period_ns * 500.0) / 1000.0;
     clk_high_ns = half;
     clk_low_ns = clk_period_ns - half;
@@ -2483,23 +2501,114 @@ module iwa_tb;
     join_none
 
     boot();
-    case (test_name)
-      "workload": test_workload();
-      "filter_off": test_filter_off();
-      "core_reset": test_core_reset();
-      "apb_reset": test_apb_reset();
-      "ct_pool": test_ct_pool();
-      "sram_port": test_sram_port();
-      "notice_order": test_notice_order();
-      "stale_memory": test_stale_memory();
-      "overflow_parity": test_overflow_parity();
-      "errors_regs": test_errors_regs();
-      "same_line": test_same_line();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    booted = 1'b1;
+  end
+
+  // one process a test, so that each stays a separate coroutine in Verilator
+  task automatic finish_test();
     drain();
     check_counters();
     end_run();
+  endtask
+
+  initial begin
+    wait (booted);
+    case (test_name)
+      "workload", "filter_off", "core_reset", "apb_reset", "ct_pool", "sram_port", "notice_order",
+      "stale_memory", "overflow_parity", "errors_regs", "same_line": ;
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        end_run();
+      end
+    endcase
+  end
+
+  initial begin
+    wait (booted);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (booted);
+    if (test_name == "filter_off") begin
+      test_filter_off();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (booted);
+    if (test_name == "core_reset") begin
+      test_core_reset();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (booted);
+    if (test_name == "apb_reset") begin
+      test_apb_reset();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (booted);
+    if (test_name == "ct_pool") begin
+      test_ct_pool();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (booted);
+    if (test_name == "sram_port") begin
+      test_sram_port();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (booted);
+    if (test_name == "notice_order") begin
+      test_notice_order();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (booted);
+    if (test_name == "stale_memory") begin
+      test_stale_memory();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (booted);
+    if (test_name == "overflow_parity") begin
+      test_overflow_parity();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (booted);
+    if (test_name == "errors_regs") begin
+      test_errors_regs();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (booted);
+    if (test_name == "same_line") begin
+      test_same_line();
+      finish_test();
+    end
   end
 
 endmodule

@@ -7,7 +7,7 @@ package iwa_tb_pkg;
   localparam int EGRESS_CREDITS = 16;
   localparam int LINE_SLOTS = 32;
   localparam int VIS_DECISION = 4;
-  localparam int VIS_EGRESS = 8;
+  localparam int VIS_EGRESS = 9;
   localparam int DECISION_BOUND = 7;
   localparam int INIT_CYCLES = 256;
   localparam int OVF_MAX = 7;
@@ -44,8 +44,7 @@ package iwa_tb_pkg;
 
   typedef struct {
     logic [63:0]  hdr;
-    logic [255:0] beat0;
-    logic [255:0] beat1;
+    int           seq;
     bit           orphan;
     bit           bad_last;
     bit           bounded;
@@ -104,6 +103,22 @@ package iwa_tb_pkg;
   } control_window_t;
 
   typedef struct {
+    bit          write;
+    logic [11:0] addr;
+    logic [31:0] wdata;
+  } apb_request_t;
+
+  typedef struct {
+    logic [31:0] rdata;
+    bit          error;
+    int          waits;
+    bit          aborted;
+    longint      start_edge;
+    longint      end_edge;
+    longint      start_apb;
+  } apb_result_t;
+
+  typedef struct {
     longint     due;
     logic [7:0] trk;
     int         rec;
@@ -125,6 +140,19 @@ package iwa_tb_pkg;
     return {tag, 8'(set), 2'(slice)};
   endfunction
 
+  // beat data from a write's sequence number, so that stimulus stays small to build
+  function automatic logic [255:0] beat_data(int seq, int half);
+    logic [255:0] value;
+    logic [31:0] x = 32'(seq) * 32'h9E37_79B9 ^ 32'(half) * 32'h85EB_CA6B;
+    for (int k = 0; k < 8; k++) begin
+      x = x ^ (x << 13);
+      x = x ^ (x >> 17);
+      x = x ^ (x << 5);
+      value[k*32 +: 32] = x + 32'(k);
+    end
+    return value;
+  endfunction
+
   function automatic longint max2(longint a, longint b);
     return (a > b) ? a : b;
   endfunction
@@ -132,5 +160,79 @@ package iwa_tb_pkg;
   function automatic longint min2(longint a, longint b);
     return (a < b) ? a : b;
   endfunction
+
+  // stimulus queues and random source, in a class so that Verilator keeps the methods out of line
+  class stimulus;
+    logic [63:0] rng_state = 64'h9E37_79B9_7F4A_7C15;
+    logic [29:0] fresh_tag = 30'h0100_0000;
+    int write_seq = 0;
+    ingress_item_t ig_queue [4][$];
+    notice_item_t notice_q [$];
+
+    function new(int seed);
+      rng_state = rng_state ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);
+      for (int k = 0; k < 8; k++) void'(rand32());
+    endfunction
+
+    function logic [31:0] rand32();
+      rng_state = rng_state ^ (rng_state << 13);
+      rng_state = rng_state ^ (rng_state >> 7);
+      rng_state = rng_state ^ (rng_state << 17);
+      return rng_state[63:32] ^ rng_state[31:0];
+    endfunction
+
+    function int rand_range(int lo, int hi);
+      if (hi <= lo) return lo;
+      return lo + int'(rand32() % 32'(hi - lo + 1));
+    endfunction
+
+    function logic [255:0] rand256();
+      logic [255:0] value;
+      for (int k = 0; k < 8; k++) value[k*32 +: 32] = rand32();
+      return value;
+    endfunction
+
+    function logic [39:0] fresh_line(int slice, int set = -1);
+      fresh_tag = fresh_tag + 1;
+      return line_addr(slice, (set < 0) ? rand_range(0, 255) : set, fresh_tag);
+    endfunction
+
+    function void push_write(int port, logic [39:0] addr, bit force_coh = 1'b0, int gap_before = 0,
+                             int gap_between = 0, longint not_before = 0, bit bounded = 1'b0,
+                             bit bad_last = 1'b0);
+      ingress_item_t item;
+      item.hdr = {23'(rand32()), force_coh, addr};
+      item.seq = write_seq++;
+      item.orphan = 1'b0;
+      item.bad_last = bad_last;
+      item.bounded = bounded;
+      item.gap_before = gap_before;
+      item.gap_between = gap_between;
+      item.not_before = not_before;
+      ig_queue[port].push_back(item);
+    endfunction
+
+    function void push_orphan(int port);
+      ingress_item_t item;
+      item.hdr = {rand32(), rand32()};
+      item.seq = write_seq++;
+      item.orphan = 1'b1;
+      item.bad_last = 1'b0;
+      item.bounded = 1'b0;
+      item.gap_before = 1;
+      item.gap_between = 0;
+      item.not_before = 0;
+      ig_queue[port].push_back(item);
+    endfunction
+
+    function void push_notice(bit alloc, logic [39:0] addr, int gap = 0, longint not_before = 0);
+      notice_item_t n;
+      n.alloc = alloc;
+      n.addr = addr;
+      n.gap = gap;
+      n.not_before = not_before;
+      notice_q.push_back(n);
+    endfunction
+  endclass
 
 endpackage
