@@ -50,14 +50,20 @@ $(FLOW_BUILD)/views/%_fast.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
 	mkdir -p $(dir $@)
 	sed -e 's/^library *( *\([A-Za-z0-9_]*\) *)/library(\1_fast)/' $< > $@
 
+.PRECIOUS: $(FLOW_BUILD)/%/inputs.stamp
+
 .PHONY: $(foreach l,$(FLOW_LEVELS),netlist-$(l) floorplan-$(l) place-$(l) global-place-$(l) congestion-$(l) reports-$(l) \
 	picture-$(l) check-floorplan-$(l) cts-$(l) global-route-$(l) route-$(l) final-$(l) routed-picture-$(l) \
 	check-routed-$(l))
 .PHONY: $(foreach l,$(PARTITIONS),abstract-$(l))
 
 define level_rules
-# netlist and constraints in; a change to either starts the level afresh
-$(call flow_results,$(1))/1_2_yosys.v: $(SYNTH_BUILD)/$(1)/netlist.v $(call flow_sdc,$(1))
+# netlist and constraints in; a change to the content of either starts the
+# level afresh, a new date alone does not
+$(FLOW_BUILD)/$(1)/inputs.stamp: $(SYNTH_BUILD)/$(1)/netlist.v FORCE
+	@python3 $(PROJECT_DIR)/scripts/stage.py stamp $$@ $(SYNTH_BUILD)/$(1)/netlist.v $(call flow_sdc,$(1))
+
+$(call flow_results,$(1))/1_2_yosys.v: $(FLOW_BUILD)/$(1)/inputs.stamp
 	rm -rf $(FLOW_BUILD)/$(1)/results $(FLOW_BUILD)/$(1)/logs $(FLOW_BUILD)/$(1)/objects $(FLOW_BUILD)/$(1)/reports
 	mkdir -p $(call flow_results,$(1)) $(call flow_logs,$(1)) $(FLOW_BUILD)/$(1)/reports
 	cp $(SYNTH_BUILD)/$(1)/netlist.v $(call flow_results,$(1))/1_2_yosys.v

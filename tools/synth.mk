@@ -17,7 +17,9 @@ SYNTH_VERSION := $(shell $(GATESYN) --version 2>/dev/null)
 
 design_sources = $(shell python3 $(PROJECT_DIR)/scripts/stage.py files $(PROJECT_DIR)/designs/$(1).json)
 
-# redone when the sources, constraints, script, libraries or program change
+# redone when the sources, constraints, script, libraries or program change;
+# the stamp is kept, or the next call would synthesize and restart the layout
+.PRECIOUS: $(STAMPS)/synth-%
 $(STAMPS)/synth-%: FORCE
 	@python3 scripts/stage.py stamp --value "$(SYNTH_VERSION)" $@ \
 		constraints/$*.sdc tools/synth.tcl /opt/signoff/sdc.tcl \
