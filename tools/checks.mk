@@ -26,7 +26,7 @@ endef
 .PHONY: checks check-xprop check-xprop-netlist check-latency check-slvt \
 	check-xprop-fails check-latency-fails check-slvt-fails
 
-checks: check-xprop check-latency check-slvt
+checks: check-xprop check-latency check-slvt check-scan
 
 # unknown outputs after reset, four-state
 XPROP_FILES ?= $(CHECK_RTL)
