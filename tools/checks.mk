@@ -26,7 +26,7 @@ endef
 .PHONY: checks check-xprop check-xprop-netlist check-latency check-slvt \
 	check-xprop-fails check-latency-fails check-slvt-fails
 
-checks: check-xprop check-latency check-slvt check-scan
+checks: check-xprop check-latency check-slvt check-scan check-flat-timing check-clock-tree check-ir-sum
 
 # unknown outputs after reset, four-state
 XPROP_FILES ?= $(CHECK_RTL)
