@@ -330,7 +330,7 @@ Targets
      - 7 cycles or less
      - testbench
    * - partition utilization on the routed database
-     - 46% or less
+     - 46%, held to 45 to 47%
      - project floorplan script
    * - top channel width
      - 12 um or less
@@ -429,12 +429,13 @@ The channels between the partitions and at the east and west edges are
 12 um wide, and those at the north and south edges 11.904 um, so that the
 partition pins land on the top's tracks.
 
-* Width: 12 + 4 x 64.8 + 4 x 12 + 131.328 + 12 = 462.528 um.
-* Height: 11.904 + 207.63 + 11.904 = 231.438 um.
+* Width: 12 + 4 x 63.072 + 4 x 12 + 130.896 + 12 = 455.184 um.
+* Height: 11.904 + 204.12 + 11.904 = 227.928 um.
 
-Die and core of the top are 462.528 x 231.438 um, which gives 2.00:1.
-Every partition size is a whole number of placement sites (0.054 um) and
-rows (0.27 um).
+Die and core of the top are 455.184 x 227.928 um, which gives 1.997:1.
+Every partition width is a whole number of placement sites (0.054 um) and of
+M5 tracks (0.048 um), so a multiple of 0.432 um, and every partition height a
+whole number of rows (0.27 um).
 
 .. list-table::
    :header-rows: 1
@@ -444,19 +445,19 @@ rows (0.27 um).
      - Size (um)
    * - ``u_slice0``
      - 12, 11.904
-     - 64.8 x 207.63
+     - 63.072 x 204.12
    * - ``u_slice1``
-     - 88.8, 11.904
-     - 64.8 x 207.63
+     - 87.072, 11.904
+     - 63.072 x 204.12
    * - ``u_slice2``
-     - 165.6, 11.904
-     - 64.8 x 207.63
+     - 162.144, 11.904
+     - 63.072 x 204.12
    * - ``u_slice3``
-     - 242.4, 11.904
-     - 64.8 x 207.63
+     - 237.216, 11.904
+     - 63.072 x 204.12
    * - ``u_commit``
-     - 319.2, 11.904
-     - 131.328 x 207.63
+     - 312.288, 11.904
+     - 130.896 x 204.12
 
 .. list-table::
    :header-rows: 1
@@ -465,7 +466,7 @@ rows (0.27 um).
      - Place (um)
      - Contents
    * - north
-     - y 219.534 to 231.438
+     - y 216.024 to 227.928
      - ingress pin registers, header queues, crossbar arbiters above their
        slices
    * - south
@@ -475,28 +476,58 @@ rows (0.27 um).
      - x 0 to 12
      - APB slave, bridge and reset synchronizers at the south end
    * - between partitions
-     - x 76.8 to 88.8, 153.6 to 165.6, 230.4 to 242.4, 307.2 to 319.2
+     - x 75.072 to 87.072, 150.144 to 162.144, 225.216 to 237.216, 300.288 to
+       312.288
      - repeaters for the eastbound data, clock branch to the north channel in
-       the channel at x 230.4 to 242.4
+       the channel at x 225.216 to 237.216
    * - east
-     - x 450.528 to 462.528
+     - x 443.184 to 455.184
      - egress, update and completion port buffers, update router at the south
        end
 
 Partition sizes
 ~~~~~~~~~~~~~~~
 
-Both partitions are 207.63 um tall.
-Their cores stop four rows short of the north and south edges (y 1.08 to
-206.55), so that the M5 straps stay clear of the M5 pins.
-The core area of each partition is sized as
+The partitions were first sized before layout as
 
    core area = (placed cell area x 1.12 + macro area) / 0.46
 
-where the factor 1.12 allows for the clock tree, hold buffers and repair
-added after placement, and 0.46 is the routed utilization limit.
-The partitions share one height, chosen so that the top's die is 2:1, and
-the width follows.
+where the factor 1.12 allowed for the clock tree, hold buffers and repair
+added after placement.
+That gave 64.8 x 207.63 um slices and a 131.328 x 207.63 um commit unit, which
+run route-03 routed to 44.1% and 45.1%.
+At RTL freeze the outline is sized again from what was routed there, so that
+the routed utilization meets 46%:
+
+   core area = routed cells, taps and macros / 0.46
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``iwa_slice``
+     - ``iwa_commit``
+   * - cells, taps and macros, route-03 (um2)
+     - 0.441 x 13,314 = 5,871
+     - 0.451 x 26,984 = 12,170
+   * - core area for 46% (um2)
+     - 12,764
+     - 26,457
+
+The partitions share one core height h, and the die must be 2:1.
+With the four channels of 12 um between and beside the partitions, two more
+at the east and west edges, the 11.904 um channels to the north and south,
+and the 1.08 um strips above and below each partition's core:
+
+   4 x 12,764 / h + 26,457 / h + 72 = 2 x (h + 2.16 + 23.808)
+
+which gives h = 201.95 um, so 748 rows (201.96 um).
+The widths are then rounded to multiples of 0.432 um: 12,764 / 201.96 =
+63.2 um gives 63.072 um for the slice (146 x 0.432), and 26,457 / 201.96 =
+131.0 um gives 130.896 um for the commit unit (303 x 0.432).
+Each partition is 204.12 um tall, and its core runs from y 1.08 to 203.04,
+four rows short of the north and south edges, so that the M5 straps stay
+clear of the M5 pins.
 
 .. list-table::
    :header-rows: 1
@@ -517,7 +548,7 @@ the width follows.
      - 2,502 um2
      - 6,034 um2
      - 1,851 um2
-   * - macro area, first synthesis
+   * - macro area
      - 2,752 um2
      - 3,669 um2
      - none outside the partitions
@@ -526,24 +557,23 @@ the width follows.
      - 0.2%
      - 0.0%
    * - die
-     - 64.8 x 207.63 um
-     - 131.328 x 207.63 um
-     - 462.528 x 231.438 um
+     - 63.072 x 204.12 um
+     - 130.896 x 204.12 um
+     - 455.184 x 227.928 um
    * - core
-     - 64.8 x 205.47 = 13,314 um2
-     - 131.328 x 205.47 = 26,984 um2
-     - 462.528 x 231.438 um
-   * - utilization, run place-01
-     - 43.3%
-     - 42.8%
+     - 63.072 x 201.96 = 12,738 um2
+     - 130.896 x 201.96 = 26,436 um2
+     - 455.184 x 227.928 um
+   * - expected utilization from route-03's area
+     - 46.1%
+     - 46.0%
      - partitions counted as macros
-   * - utilization, run route-01
-     - 44.1%
-     - 44.7%
+   * - utilization, run route-04
+     - 46.1%
+     - 45.5%
      - partitions counted as macros
 
 Utilization counts cells, taps and macros over the core.
-Both partitions stay under the 46% limit after routing.
 
 The slice came out under its estimate of 22,000 cells because its size is
 set mostly by the conflict table, at about 115 cells an entry.
@@ -613,14 +643,14 @@ Pins
    * - top, north
      - ingress ports 0 to 3 in order from the west, 323 each
      - 1,292
-     - 462.5 um
-     - 0.36 um
+     - 455.2 um
+     - 0.35 um
    * - top, east
      - egress 0 and 1 (588 each), update (43) and completion (18) at the
        south end
      - 1,237
-     - 231.4 um
-     - 0.19 um
+     - 227.9 um
+     - 0.18 um
    * - top, southwest corner
      - clocks and resets (4), scan (33), APB (81)
      - 118
@@ -629,42 +659,42 @@ Pins
    * - slice, north
      - admitted header (47), input and admission credits (3)
      - 50
-     - 64.8 um
-     - 1.30 um
+     - 63.1 um
+     - 1.26 um
    * - slice, south
      - clock, reset, scan, configuration, notices, completions, releases,
        decisions, revokes and events
      - 112
-     - 64.8 um
-     - 0.58 um
+     - 63.1 um
+     - 0.56 um
    * - commit, north
      - data, header and slot release of port 3
      - 333
-     - 131.3 um
+     - 130.9 um
      - 0.39 um
    * - commit, west
      - data, header and slot release of ports 0 to 2
      - 999
-     - 207.6 um
-     - 0.21 um
+     - 204.1 um
+     - 0.20 um
    * - commit, south
      - clock, reset, scan, decisions, revokes and releases
      - 143
-     - 131.3 um
+     - 130.9 um
      - 0.92 um
    * - commit, east
      - egress 0 and 1
      - 1,176
-     - 207.6 um
-     - 0.18 um
+     - 204.1 um
+     - 0.17 um
 
 The top has 2,647 pins, a slice 162 and the commit unit 2,651.
 The slice's header and notice addresses carry bits 39:2 only, because bits
 1:0 select the slice.
 Pins on a north or south edge are on M5 (0.048 um pitch), those on an east
 edge on M4 (0.048 um), and the commit unit's west pins on M6 (0.064 um).
-The densest edge, the commit unit's east edge, puts a pin every 0.18 um,
-about 3.7 M4 tracks apart.
+The densest edge, the commit unit's east edge, puts a pin every 0.17 um,
+about 3.6 M4 tracks apart.
 
 Layers and channels
 ~~~~~~~~~~~~~~~~~~~
@@ -692,7 +722,7 @@ Partition abstracts carry the exact shapes of pins and straps, with no layer
 blocked whole, so the top keeps the free tracks above them.
 
 About 1,000 eastbound wires (the data and headers of ports 0 to 2, 3 x 333)
-run on M6 over the slices, where 207.6 um holds about 3,240 M6 tracks, so
+run on M6 over the slices, where 204.1 um holds about 3,190 M6 tracks, so
 they take about a third of them.
 A 12 um channel holds about 770 horizontal tracks (333 on M2, 250 on M4 and
 187 on M6).

@@ -11,8 +11,8 @@ export MACRO_NAMES = fakeregfile_64x64
 
 # floorplan of 2432 sites by 761 rows, with the core four rows short of the
 # north and south edges as in the slice
-export DIE_AREA = 0 0 131.328 207.63
-export CORE_AREA = 0 1.08 131.328 206.55
+export DIE_AREA = 0 0 130.896 204.12
+export CORE_AREA = 0 1.08 130.896 203.04
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros_commit.tcl
 export MACRO_ROWS_HALO_X = 1.5
 export MACRO_ROWS_HALO_Y = 0.54

@@ -11,8 +11,8 @@ export MACRO_NAMES = fakeram_256x128
 
 # floorplan of 1200 sites by 761 rows. The core stops four rows short of the
 # north and south edges, so that the M5 straps stay clear of the M5 pins.
-export DIE_AREA = 0 0 64.8 207.63
-export CORE_AREA = 0 1.08 64.8 206.55
+export DIE_AREA = 0 0 63.072 204.12
+export CORE_AREA = 0 1.08 63.072 203.04
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros_slice.tcl
 export MACRO_ROWS_HALO_X = 1.5
 export MACRO_ROWS_HALO_Y = 0.54
