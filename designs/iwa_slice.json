@@ -62,7 +62,8 @@
       "+test=stale_memory",
       "+test=overflow_parity",
       "+test=errors_regs",
-      "+test=same_line"
+      "+test=same_line",
+      "+test=counterexamples"
     ]
   },
   "spec": "doc/interface.rst",

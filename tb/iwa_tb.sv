@@ -110,6 +110,7 @@ module iwa_tb;
   bit trace_rule = 1'b0;
   bit x_all = 1'b0;
   longint last_progress = 0;
+  longint upd_low_cycles = 0;
 
   // core reset state
   bit core_reset_req = 1'b1;
@@ -1025,6 +1026,7 @@ module iwa_tb;
     notice_driver();
     completion_driver();
     for (int e = 0; e < NUM_EGRESS; e++) credit_driver(e);
+    if (rst_n && upd_ready !== 1'b1) upd_low_cycles++;
     if (judge_request) begin
       judge_epoch();
       judge_request = 1'b0;
@@ -1410,6 +1412,7 @@ module iwa_tb;
     apb_checks_on = 1'b1;
     apb_rst_n = 1'b1;
     wait_cycles(RESET_CYCLES);
+    $asserton(0, dut);
     core_reset_req = 1'b0;
     wait_until(WAIT_RESET_HIGH);
     wait_init();
@@ -1868,6 +1871,36 @@ module iwa_tb;
       fail($sformatf("lookups in slice %0d waited up to %0d cycles behind the notice burst", slice, latency_max[slice]));
   endtask
 
+  // every port on one slice
+  task automatic shared_slice(int slice);
+    localparam int SHARE_WRITES = 40;
+    localparam int SHARE_SLACK = 2;
+    int share [NUM_PORTS] = '{default: 0};
+    int first_write = writes.size();
+    longint t_done = -1;
+    int least = SHARE_WRITES;
+
+    for (int k = 0; k < SHARE_WRITES; k++) begin
+      for (int p = 0; p < NUM_PORTS; p++) stim.push_write(p, stim.fresh_line(slice));
+    end
+    wait_ingress_taken();
+
+    // writes of each port by the edge at which the first port had all of its own
+    for (int i = first_write; i < writes.size(); i++) begin
+      share[writes[i].port]++;
+      if (share[writes[i].port] == SHARE_WRITES && t_done < 0) t_done = writes[i].t_first;
+    end
+    share = '{default: 0};
+    for (int i = first_write; i < writes.size() && writes[i].t_first <= t_done; i++) share[writes[i].port]++;
+    foreach (share[p]) least = (share[p] < least) ? share[p] : least;
+    info($sformatf("four ports on slice %0d: %0d %0d %0d %0d writes taken by edge %0d",
+                   slice, share[0], share[1], share[2], share[3], t_done));
+    if (least < SHARE_WRITES - SHARE_SLACK)
+      fail($sformatf("slice %0d served its ports unevenly: by edge %0d one port had %0d writes taken and another %0d",
+                     slice, t_done, SHARE_WRITES, least));
+    drain();
+  endtask
+
   task automatic test_sram_port();
     logic [39:0] burst [$];
     real worst;
@@ -1889,6 +1922,10 @@ module iwa_tb;
     end
     wait_ingress_taken();
     report_intervals("notice burst in slice 1, writes elsewhere", 20, worst);
+    drain();
+
+    // ports served in turn
+    for (int slice = 0; slice < NUM_SLICES; slice++) shared_slice(slice);
   endtask
 
   // lookups and notices to one set
@@ -2125,6 +2162,23 @@ module iwa_tb;
     wait_notices_taken();
   endtask
 
+  // one allocation a cycle into full sets, spread over the slices
+  task automatic overflow_stream(int set, int events);
+    logic [39:0] outside [NUM_SLICES];
+    longint events_before = exp_overflow;
+
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      for (int w = 0; w < WAYS; w++) stim.push_notice(1'b1, stim.fresh_line(s, set));
+      outside[s] = stim.fresh_line(s, set);
+    end
+    wait_notices_taken();
+    max_cycles = max2(max_cycles, cycle + 2 * events + 20000);
+    for (int k = 0; k < events; k++) stim.push_notice(1'b1, outside[k % NUM_SLICES]);
+    wait_notices_taken(4 * events);
+    wait_cycles(20);
+    info($sformatf("%0d allocations found their set full", exp_overflow - events_before));
+  endtask
+
   // overflow and parity injection
   task automatic test_overflow_parity();
     logic [39:0] lines [10];
@@ -2134,6 +2188,7 @@ module iwa_tb;
     int x_sat = (x + 17) % SETS;
     int y = stim.rand_range(0, SETS - 1);
     int y_evict = (y + 33) % SETS;
+    int z;
 
     control_write(32'h0000_000F);
 
@@ -2248,6 +2303,12 @@ module iwa_tb;
     stim.push_write(1, stim.fresh_line(1, y_evict));
     wait_ingress_taken();
     drain();
+    check_counters();
+
+    // OVERFLOW_EVENTS past 16 bits
+    z = (y + SETS / 2) % SETS;
+    while (z == x || z == x_sat || z == y || z == y_evict) z = (z + 1) % SETS;
+    overflow_stream(z, OVERFLOW_STREAM);
     check_counters();
 
     // reset clears the filter
@@ -2424,6 +2485,342 @@ module iwa_tb;
     wait_ingress_taken();
   endtask
 
+  // counterexamples of the protocol models
+  string scenario = "";
+
+  function automatic void begin_scenario(string name);
+    scenario = name;
+    info($sformatf("scenario %s", name));
+  endfunction
+
+  // latest write to a line from one port
+  function automatic int write_from(logic [39:0] addr, int port);
+    longint key = longint'(addr);
+    if (!line_index.exists(key)) return -1;
+    for (int k = line_index[key].size() - 1; k >= 0; k--) begin
+      if (writes[line_index[key][k]].port == port) return line_index[key][k];
+    end
+    return -1;
+  endfunction
+
+  function automatic longint notice_edge(bit alloc, logic [39:0] addr);
+    for (int k = notice_log.size() - 1; k >= 0; k--) begin
+      if (notice_log[k].alloc == alloc && notice_log[k].addr == addr) return notice_log[k].t;
+    end
+    return -1;
+  endfunction
+
+  // the scenario holds only at the edges it names
+  function automatic void expect_timing(string what, longint got, longint wanted);
+    if (got != wanted) fail($sformatf("bench: %s: %s at edge %0d, not %0d", scenario, what, got, wanted));
+  endfunction
+
+  function automatic void expect_left(int i, bit coherent, bit tracker_entry, string what);
+    string entry_kind = tracker_entry ? "memory-path tracker" : "conflict-table";
+    if (i < 0 || writes[i].t_egress < 0)
+      fail($sformatf("%s: %s did not leave", scenario, what));
+    else if (writes[i].coherent != coherent || (writes[i].trk[5:0] >= TRACKER_BASE) != tracker_entry)
+      fail($sformatf("%s: %s, %s, left with coherent %b and id %h, expected coherent %b and a %s entry",
+                     scenario, what, describe(i), writes[i].coherent, writes[i].trk, coherent, entry_kind));
+  endfunction
+
+  function automatic bit memory_path(int i);
+    return i >= 0 && !writes[i].coherent && writes[i].trk[5:0] >= TRACKER_BASE;
+  endfunction
+
+  // hold one egress port with forced lines of slices 1 to 3
+  task automatic hold_egress(int e, int port);
+    credit_hold[e] = 1'b1;
+    for (int k = 0; k < EGRESS_CREDITS; k++) stim.push_write(port, stim.fresh_line(1 + k % 3), 1'b1);
+    wait_until(WAIT_CREDITS_USED, e, 0, 2000);
+  endtask
+
+  // tests/cases/back_to_back_same_line.txt
+  task automatic case_back_to_back_same_line();
+    int first_port [3] = '{0, 2, 1};
+    int second_port [3] = '{1, 3, 2};
+
+    begin_scenario("back_to_back_same_line");
+    foreach (first_port[k]) begin
+      logic [39:0] line = stim.fresh_line(0);
+      longint base = cycle + 10;
+      int one;
+      int two;
+
+      // both accepted at one edge
+      stim.push_write(first_port[k], line, 1'b0, 0, 0, base, 1'b1);
+      stim.push_write(second_port[k], line, 1'b0, 0, 0, base, 1'b1);
+      drain();
+      one = write_from(line, first_port[k]);
+      two = write_from(line, second_port[k]);
+      expect_timing("first write accepted", writes[one].t_first, base);
+      expect_timing("second write accepted", writes[two].t_first, base);
+      if (memory_path(one) == memory_path(two))
+        fail($sformatf("%s: of %s and %s, %0d took the memory path, expected exactly one", scenario,
+                       describe(one), describe(two), int'(memory_path(one)) + int'(memory_path(two))));
+
+      // one edge apart, so that the first is decided first, plain and then forced
+      for (int forced = 0; forced < 2; forced++) begin
+        line = stim.fresh_line(0);
+        base = cycle + 10;
+        stim.push_write(first_port[k], line, forced[0], 0, 0, base, 1'b1);
+        stim.push_write(second_port[k], line, 1'b0, 0, 0, base + 1, 1'b1);
+        drain();
+        one = write_from(line, first_port[k]);
+        two = write_from(line, second_port[k]);
+        expect_timing("first write accepted", writes[one].t_first, base);
+        expect_timing("second write accepted", writes[two].t_first, base + 1);
+        expect_left(one, forced[0], !forced[0], forced ? "forced first write" : "first write");
+        expect_left(two, 1'b1, 1'b0, "write decided next");
+      end
+    end
+  endtask
+
+  // tests/cases/cross_port_line_order.txt
+  task automatic case_cross_port_line_order();
+    int first_port [4] = '{1, 1, 0, 0};
+    int second_port [4] = '{0, 0, 2, 2};
+    int filler_port [4] = '{1, 0, 1, 0};
+    int gaps [2] = '{1, 4};
+
+    begin_scenario("cross_port_line_order");
+    foreach (first_port[k]) begin
+      foreach (gaps[g]) begin
+        logic [39:0] line = stim.fresh_line(0);
+        longint base;
+        int one;
+        int two;
+
+        // both lines wait for credits, so the pair order decides
+        hold_egress(0, filler_port[k]);
+        if (second_port[k] >= 2) hold_egress(1, 2 + filler_port[k]);
+        base = cycle + 10;
+        stim.push_write(first_port[k], line, 1'b0, 0, 0, base, 1'b1);
+        stim.push_write(second_port[k], line, 1'b0, 0, 0, base + gaps[g], 1'b1);
+        wait_cycles(40);
+        drain();
+        one = write_from(line, first_port[k]);
+        two = write_from(line, second_port[k]);
+        expect_timing("W1 accepted", writes[one].t_first, base);
+        expect_timing("W2 accepted", writes[two].t_first, base + gaps[g]);
+        expect_left(one, 1'b0, 1'b1, "W1");
+        expect_left(two, 1'b1, 1'b0, "W2, decided while W1 held the tracker");
+        info($sformatf("%s: W1 on port %0d left at edge %0d, W2 on port %0d accepted %0d later left at edge %0d", scenario,
+                       first_port[k], writes[one].t_egress, second_port[k], gaps[g], writes[two].t_egress));
+      end
+    end
+  endtask
+
+  // tests/cases/notice_beside_lookup.txt
+  task automatic case_notice_beside_lookup();
+    begin_scenario("notice_beside_lookup");
+    for (int n = 0; n < 3 * NUM_SLICES; n++) begin
+      int s = n % NUM_SLICES;
+      int offset = n / NUM_SLICES - 1;
+      int set = stim.rand_range(0, SETS - 1);
+      logic [39:0] line_a = stim.fresh_line(s, set);
+      logic [39:0] line_b = stim.fresh_line(s, set);
+      longint a = cycle + 10;
+      int i;
+
+      // the write one edge ahead of the allocation, as found, and then at its edge and one after
+      stim.push_write(0, line_a, 1'b0, 0, 0, a + offset, 1'b1);
+      stim.push_notice(1'b1, line_a, 0, a);
+      stim.push_notice(1'b1, line_b, 0, a + 1);
+      drain();
+      i = write_from(line_a, 0);
+      expect_timing("write to A accepted", writes[i].t_first, a + offset);
+      expect_timing("allocation of A accepted", notice_edge(1'b1, line_a), a);
+      expect_timing("allocation of B accepted", notice_edge(1'b1, line_b), a + 1);
+      expect_left(i, 1'b1, 1'b0, "write to A beside its allocation");
+
+      // A in way 0 and B in way 1, both evicted without error
+      stim.push_notice(1'b0, line_a);
+      stim.push_notice(1'b0, line_b);
+      wait_notices_taken();
+      wait_cycles(40);
+      expect_read(REG_NOTICE_ERRORS, 32'(exp_notice_err));
+      stim.push_write(1, line_a, 1'b0, 0, 0, 0, 1'b1);
+      stim.push_write(2, line_b, 1'b0, 0, 0, 0, 1'b1);
+      drain();
+      expect_left(write_from(line_a, 1), 1'b0, 1'b1, "write to A after its eviction");
+      expect_left(write_from(line_b, 2), 1'b0, 1'b1, "write to B after its eviction");
+    end
+  endtask
+
+  // tests/cases/revoke_same_edge.txt
+  task automatic case_revoke_same_edge();
+    begin_scenario("revoke_same_edge");
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      logic [39:0] line = stim.fresh_line(s);
+      longint a;
+      int i;
+
+      hold_egress(0, 1);
+      a = cycle + 10;
+      stim.push_write(0, line, 1'b0, 0, 0, a - 3, 1'b1);
+      stim.push_notice(1'b1, line, 0, a);
+      wait_cycles(10 + 12);
+      credit_hold[0] = 1'b0;
+      wait_left(line);
+      i = write_from(line, 0);
+      expect_timing("write accepted", writes[i].t_first, a - 3);
+      expect_timing("allocation accepted", notice_edge(1'b1, line), a);
+      expect_left(i, 1'b1, 1'b1, "write decided as its allocation arrived");
+      drain();
+      expect_read(REG_CPL_ERRORS, 32'(exp_cpl_err));
+
+      // the completion freed the tracker entry
+      stim.push_notice(1'b0, line);
+      wait_notices_taken();
+      wait_cycles(40);
+      stim.push_write(2, line, 1'b0, 0, 0, 0, 1'b1);
+      drain();
+      expect_left(write_from(line, 2), 1'b0, 1'b1, "write after the eviction");
+    end
+  endtask
+
+  // tests/cases/notice_queue_room.txt
+  task automatic case_notice_queue_room();
+    int port_counts [2] = '{1, NUM_PORTS};
+
+    begin_scenario("notice_queue_room");
+    foreach (port_counts[n]) begin
+      int ports = port_counts[n];
+      logic [39:0] cached [12];
+      longint base = cycle + 10;
+      longint low_before = upd_low_cycles;
+      int first_set = stim.rand_range(0, SETS - 1);
+
+      for (int k = 0; k < 100; k++) begin
+        for (int p = 0; p < ports; p++) stim.push_write(p, stim.fresh_line(0), 1'b0, 0, 0, base);
+      end
+      foreach (cached[k]) begin
+        cached[k] = stim.fresh_line(0, (first_set + 16 * k) % SETS);
+        stim.push_notice(1'b1, cached[k], 0, base + 30);
+      end
+      wait_notices_taken();
+      info($sformatf("%s: %0d ports writing, upd_ready low for %0d cycles while 12 notices were taken", scenario,
+                     ports, upd_low_cycles - low_before));
+      wait_ingress_taken();
+      drain();
+
+      foreach (cached[k]) stim.push_write(k % NUM_PORTS, cached[k], 1'b0, 0, 0, 0, 1'b1);
+      drain();
+      foreach (cached[k]) expect_left(write_from(cached[k], k % NUM_PORTS), 1'b1, 1'b0, "write to an allocated line");
+      expect_read(REG_NOTICE_ERRORS, 32'(exp_notice_err));
+      expect_read(REG_OVERFLOW_EVENTS, 32'(exp_overflow));
+    end
+  endtask
+
+  // tests/cases/lookup_wait_notice_burst.txt
+  task automatic case_lookup_wait_notice_burst();
+    localparam int BURST = 48;
+    localparam int SETTLE = 20;
+    logic [39:0] burst [BURST];
+    longint base = cycle + 10;
+    longint low_before = upd_low_cycles;
+    longint t_to;
+    int taken = 0;
+    longint first_taken = -1;
+    longint last_taken = -1;
+    real interval;
+
+    begin_scenario("lookup_wait_notice_burst");
+    clear_accept_times();
+    for (int k = 0; k < 3 * BURST; k++) stim.push_write(0, stim.fresh_line(0), 1'b0, 0, 0, base);
+    foreach (burst[k]) begin
+      burst[k] = stim.fresh_line(0);
+      stim.push_notice(1'b1, burst[k], 0, base);
+    end
+    foreach (burst[k]) stim.push_notice(1'b0, burst[k]);
+    wait_notices_taken();
+    t_to = last_notice_edge();
+    wait_ingress_taken();
+
+    // port 0 while notices arrive in every cycle
+    foreach (accept_times[0][k]) begin
+      if (accept_times[0][k] >= base + SETTLE && accept_times[0][k] <= t_to) begin
+        if (first_taken < 0) first_taken = accept_times[0][k];
+        last_taken = accept_times[0][k];
+        taken++;
+      end
+    end
+    interval = (taken > 1) ? real'(last_taken - first_taken) / real'(taken - 1) : 0.0;
+    info($sformatf("%s: port 0 took %0d writes from edge %0d to %0d, mean interval %0.3f cycles, upd_ready low for %0d cycles",
+                   scenario, taken, first_taken, last_taken, interval, upd_low_cycles - low_before));
+    if (taken < 2 || interval > 2.0)
+      fail($sformatf("%s: port 0 took %0d writes at a mean interval of %0.3f cycles under the notice burst", scenario, taken, interval));
+    drain();
+  endtask
+
+  // tests/cases/notice_starved_by_lookups.txt
+  task automatic case_notice_starved_by_lookups();
+    localparam int STREAM = 120;
+    localparam int SPACING = 24;
+    logic [39:0] line = stim.fresh_line(0);
+    longint key = longint'(line);
+    longint base;
+    longint evicted;
+    longint stream_end;
+    longint first_memory = -1;
+    int after_eviction = 0;
+    int memory_in_stream = 0;
+
+    begin_scenario("notice_starved_by_lookups");
+    cpl_lat_min = 1;
+    cpl_lat_max = 1;
+    credit_lat_min = 1;
+    credit_lat_max = 1;
+    stim.push_notice(1'b1, line);
+    wait_notices_taken();
+    wait_cycles(20);
+
+    // eviction of A once the stream has filled the slice
+    base = cycle + 10;
+    for (int k = 0; k < STREAM; k++) begin
+      for (int p = 0; p < NUM_PORTS; p++)
+        stim.push_write(p, (p == 0 && k % SPACING == SPACING - 1) ? line : stim.fresh_line(0), 1'b0, 0, 0, base);
+    end
+    stim.push_notice(1'b0, line, 0, base + 16);
+    wait_ingress_taken();
+    stream_end = writes[writes.size() - 1].t_first;
+    drain();
+
+    // applied once the stream has ended
+    wait_cycles(40);
+    stim.push_write(0, line, 1'b0, 0, 0, 0, 1'b1);
+    drain();
+    expect_left(write_from(line, 0), 1'b0, 1'b1, "write to A after the stream");
+    expect_read(REG_NOTICE_ERRORS, 32'(exp_notice_err));
+
+    // wait of the eviction
+    evicted = notice_edge(1'b0, line);
+    foreach (line_index[key][k]) begin
+      int j = line_index[key][k];
+      if (writes[j].t_first > evicted && writes[j].t_first <= stream_end) begin
+        after_eviction++;
+        if (memory_path(j)) memory_in_stream++;
+      end
+      if (first_memory < 0 && writes[j].t_first > evicted && memory_path(j)) first_memory = writes[j].t_first;
+    end
+    info($sformatf("%s: eviction accepted at edge %0d in a stream from edge %0d to %0d, %0d of %0d writes to A in it on the memory path, first one %0d cycles after the eviction",
+                   scenario, evicted, base, stream_end, memory_in_stream, after_eviction, first_memory - evicted));
+    cpl_lat_max = 32;
+    credit_lat_max = 8;
+  endtask
+
+  task automatic test_counterexamples();
+    control_write(32'h0000_000F);
+    case_back_to_back_same_line();
+    case_cross_port_line_order();
+    case_notice_beside_lookup();
+    case_revoke_same_edge();
+    case_notice_queue_room();
+    case_lookup_wait_notice_burst();
+    case_notice_starved_by_lookups();
+  endtask
+
   // plusargs, clocks and run
   initial begin
     real half;
@@ -2470,6 +2867,11 @@ module iwa_tb;
     scan_en = 1'b0;
     scan_in = '0;
 
+    // A netlist run starts from random state, and a reset that passes through
+    // a register is still random at the first edge, so the design's own
+    // assertions wait until the resets have been held for some cycles.
+    $assertoff(0, dut);
+
     if (iwa_pkg::CT_ENTRIES != CONFLICT_ENTRIES || iwa_pkg::MT_ENTRIES != TRACKER_ENTRIES || iwa_pkg::MT_BASE != TRACKER_BASE ||
         iwa_pkg::EG_CREDITS != EGRESS_CREDITS || iwa_pkg::SLOTS != LINE_SLOTS || iwa_pkg::ID_VALUE != ID_EXPECTED)
       fail("the package sizes differ from the specification");
@@ -2515,7 +2917,7 @@ module iwa_tb;
     wait (booted);
     case (test_name)
       "workload", "filter_off", "core_reset", "apb_reset", "ct_pool", "sram_port", "notice_order",
-      "stale_memory", "overflow_parity", "errors_regs", "same_line": ;
+      "stale_memory", "overflow_parity", "errors_regs", "same_line", "counterexamples": ;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         end_run();
@@ -2607,6 +3009,14 @@ module iwa_tb;
     wait (booted);
     if (test_name == "same_line") begin
       test_same_line();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (booted);
+    if (test_name == "counterexamples") begin
+      test_counterexamples();
       finish_test();
     end
   end

@@ -24,6 +24,9 @@ package iwa_tb_pkg;
   localparam int APB_WAIT_LIMIT = 64;
   localparam int FAIL_LIMIT = 20;
 
+  // overflow events that carry a counter past bit 15
+  localparam int OVERFLOW_STREAM = 65600;
+
   // register map
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_CONTROL = 12'h004;
