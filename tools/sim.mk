@@ -5,7 +5,7 @@ SEED ?= 1
 PERIOD_NS ?= 1.111
 BENCH_DIR ?= build/tb
 BENCH_JOBS ?= 2
-BENCH_TESTS ?= workload filter_off core_reset apb_reset ct_pool sram_port notice_order stale_memory overflow_parity errors_regs same_line
+BENCH_TESTS ?= workload filter_off core_reset apb_reset ct_pool sram_port notice_order stale_memory overflow_parity errors_regs same_line counterexamples
 
 BENCH_RTL ?= rtl/iwa_pkg.sv $(filter-out rtl/iwa_pkg.sv,$(sort $(wildcard rtl/*/*.sv)))
 BENCH_SRC := $(shell cat tb/iwa_tb.f)
@@ -53,3 +53,23 @@ bench-sim-all: $(BENCH_DIR)/files.f
 	    && grep -q '^BENCH PASS' $(BENCH_DIR)/logs/$$t.sim.log && verdict=pass || { verdict=FAIL; failed=1; }; \
 	  printf '%-16s %s\n' $$t $$verdict; \
 	done; exit $$failed
+
+# The counterexamples run must fail on each planted fault of
+# tests/cases/bench_*.patch, each in a patched copy of the RTL.
+BENCH_FAULTS := $(sort $(wildcard tests/cases/bench_*.patch))
+
+.PHONY: bench-faults
+bench-faults:
+	@failed=0; for fault in $(BENCH_FAULTS); do \
+	  name=$$(basename $$fault .patch); dir=$(BENCH_DIR)/faults/$$name; \
+	  rm -rf $$dir; mkdir -p $$dir; cp -r rtl $$dir/; patch -s -p1 -d $$dir < $$fault || exit 1; \
+	  sed "s#^rtl/#$$dir/rtl/#" $(BENCH_DIR)/files.f > $$dir/files.f; \
+	  if poppy sim -f $$dir/files.f --top iwa_tb --timescale 1ns/1ps --threads 1 --build-threads $(BENCH_JOBS) \
+	    --cache $$dir/poppy +test=counterexamples +seed=$(SEED) +period_ns=$(PERIOD_NS) > $$dir/sim.log 2>&1 \
+	    && grep -q '^BENCH PASS' $$dir/sim.log; then \
+	    echo "$$name: the counterexamples run passed"; failed=1; \
+	  elif ! grep -q 'test counterexamples' $$dir/sim.log; then \
+	    echo "$$name: the run did not start"; tail -5 $$dir/sim.log; failed=1; \
+	  else echo "$$name: caught"; fi; \
+	done; exit $$failed
+bench-faults: $(BENCH_DIR)/files.f
