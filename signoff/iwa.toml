@@ -1,4 +1,4 @@
-include = "signoff/iwa.limits.toml"
+include = ["signoff/iwa.limits.toml", "signoff/iwa.bumps.toml"]
 design = "designs/iwa.json"
 
 [files]
