@@ -14,7 +14,7 @@ export FLOW_HOME
 
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: FORCE all synth bench equiv-slice early ci signoff $(CI_STEPS) \
+.PHONY: FORCE all synth bench equiv-slice early ci signoff bump-sources $(CI_STEPS) \
 	$(foreach level,$(LEVELS),synth-$(level) early-$(level) signoff-$(level))
 FORCE:
 
@@ -64,7 +64,7 @@ ci:
 	test $$failed -eq 0
 
 ci-design:
-	$(SIGNOFF) run signoff/iwa.toml --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/iwa.toml --only lock,design,bench,mutants,coverage
 	$(foreach level,$(PARTITION_LEVELS),$(SIGNOFF) run signoff/$(level).toml --only lock,design &&) true
 
 ci-tests:
@@ -91,3 +91,7 @@ signoff:
 $(foreach level,$(LEVELS),signoff-$(level)): signoff-%:
 	$(MAKE) --no-print-directory synth-$* final-$*
 	$(SIGNOFF) run signoff/$*.toml
+
+# the top's IR-drop feed points, from its bump sites and routed M9 straps
+bump-sources: $(FLOW_BUILD)/iwa/final.def
+	$(PYTHON) scripts/bump_sources.py $< signoff/iwa.bumps.toml
