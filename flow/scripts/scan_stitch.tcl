@@ -115,6 +115,45 @@ foreach inst [$block getInsts] {
   dict lappend groups $root $inst
 }
 
+# A chain that passes through a partition ends at the top's scan_out pin,
+# which may stand far from the partition's own pin. Its tail is the top flop
+# of the same clock nearest the top's pin, so the long wire from the
+# partition ends at a register and has the whole cycle, and the port is
+# driven from close by within its output budget.
+set tails {}
+if {[info exists ::env(SCAN_PARTITION_TAILS)] && $::env(SCAN_PARTITION_TAILS)} {
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> index] || $index in $chains} {
+      continue
+    }
+    # back through the port's buffers to the partition's pin
+    set load $bterm
+    set driver [driver_iterm [$bterm getNet]]
+    while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set load [[$driver getInst] findITerm A]
+      set driver [driver_iterm [$load getNet]]
+    }
+    if {$driver eq "NULL" || ![[[$driver getInst] getMaster] isBlock]} {
+      continue
+    }
+    set flops [dict get $groups clk]
+    set best ""
+    set best_distance 0
+    foreach inst $flops {
+      if {[string match *stage1* [$inst getName]]} {
+        continue
+      }
+      set d [distance $inst $bterm]
+      if {$best eq "" || $d < $best_distance} {
+        set best $inst
+        set best_distance $d
+      }
+    }
+    dict set groups clk [lsearch -all -inline -not -exact $flops $best]
+    dict set tails $index [list $best $driver $load]
+  }
+}
+
 # chains per clock, in proportion to the flops and at least one each, with
 # apb_clk last
 set clocks [lsort [dict keys $groups]]
@@ -143,13 +182,25 @@ foreach clock $clocks {
 }
 
 # Each clock's flops are cut into vertical strips, one a chain, and each strip
-# is walked in a snake of 10 um bands. A chain must not end on the first
-# stage of a synchronizer.
+# is walked in a snake of 10 um bands. With SCAN_CHAIN_HEADS, each chain
+# starts on the flop of its clock nearest its scan_in pin, so that a strip
+# far from the pins is reached from a register and not from the port. A
+# chain must not end on the first stage of a synchronizer.
 set band [dbu 10.0]
+set heads [expr {[info exists ::env(SCAN_CHAIN_HEADS)] && $::env(SCAN_CHAIN_HEADS)}]
 set next_chain 0
 foreach clock $clocks {
   set flops [dict get $groups $clock]
   set count [dict get $share $clock]
+  set head_of {}
+  if {$heads} {
+    for {set c 0} {$c < $count} {incr c} {
+      set pin [$block findBTerm "scan_in\[[lindex $chains [expr {$next_chain + $c}]]\]"]
+      set best [lindex [lsort -integer -index 1 [lmap inst $flops {list $inst [distance $inst $pin]}]] 0 0]
+      set flops [lsearch -all -inline -not -exact $flops $best]
+      lappend head_of $best
+    }
+  }
   set by_x [lsort -integer -index 1 [lmap inst $flops {list $inst [lindex [location [$inst findITerm CLK]] 0]}]]
   set per_chain [expr {int(ceil(double([llength $by_x]) / $count))}]
   for {set c 0} {$c < $count} {incr c} {
@@ -176,6 +227,9 @@ foreach clock $clocks {
     # so the chain ends at whichever end of the snake lies nearer that pin.
     if {[distance [lindex $order end] $scan_out] > [distance [lindex $order 0] $scan_out]} {
       set order [lreverse $order]
+    }
+    if {$heads} {
+      set order [linsert $order 0 [lindex $head_of $c]]
     }
     if {[string match *stage1* [[lindex $order end] getName]] && [llength $order] > 1} {
       set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
@@ -210,4 +264,18 @@ foreach clock $clocks {
     set_dont_touch $buffer
     utl::info FLW 934 "chain $index on $clock: [llength $order] flops"
   }
+}
+
+# tails of the chains through partitions
+dict for {index tail} $tails {
+  lassign $tail inst driver load
+  [$inst findITerm SI] connect [$driver getNet]
+  set tail_net [[$inst findITerm QN] getNet]
+  if {$tail_net eq "NULL"} {
+    set tail_net [odb::dbNet_create $block "scan_tail_$index"]
+    [$inst findITerm QN] connect $tail_net
+  }
+  $load disconnect
+  $load connect $tail_net
+  utl::info FLW 935 "chain $index: [$inst getName] after [[$driver getInst] getName]/[[$driver getMTerm] getName]"
 }
