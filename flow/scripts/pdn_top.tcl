@@ -3,24 +3,29 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# rails in the channels, M7 to M9 over the whole die
+# rails in the channels, M7 to M9 over the whole die; M8 and M9 carry power
+# alone, so their straps stand at the pitch of M7's
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 8.64 -offset 4.32
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 17.28 -offset 8.64
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 17.28 -offset 8.64
+# The rows run to the die edge, so the straps do too; stopped short, they left
+# the north row's VSS rail fed from its far end alone (575 mV of drop).
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 8.64 -offset 4.32 -extend_to_boundary
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 8.64 -offset 4.32
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 8.64 -offset 4.32
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M7}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Slices have their supply pins on M5 and keep M6 for the top's eastbound
-# data, so they get sparse M6 straps. The kit's rules want M6 to M7 cuts
-# further apart than pdngen puts them.
+# data, but the top's IR run feeds each slice through the short lengths of
+# its 0.12 um M5 pins between these straps: at 8.64 um and 4.32 um pitch they
+# dropped 4.9% and 2.9%, so the straps take a third of the M6 tracks. The kit's rules want M6 to M7 cuts further
+# apart than pdngen puts them.
 define_pdn_grid -name slice -voltage_domains CORE -macro -cells iwa_slice \
   -halo {0.5 0.5 0.5 0.5}
-add_pdn_stripe -grid slice -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 4.32
+add_pdn_stripe -grid slice -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 1.08
 add_pdn_connect -grid slice -layers {M5 M6}
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.078 0.078}
 

@@ -1,0 +1,140 @@
+source $::env(FLOW_SCRIPTS)/floorplan_util.tcl
+set block [ord::get_db_block]
+
+proc first_load {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# The placer pulls the ingress pin registers toward their loads, up to 150
+# um from their pins, and their wires then crowd the north edge. Each
+# register goes under its pin instead, with the buffers before it beside it.
+# The registers of a port are spread over the depth of the north channel, so
+# that the wires that leave them eastward use every row of it.
+lassign [die_box] x0 y0 x1 y1
+set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+set moved {}
+set target {}
+set rows [expr {int($::env(CHANNEL) / $row_height) - 4}]
+set ports [ports_matching ig*_data* ig*_hdr*]
+set k 0
+foreach name $ports {
+  set bterm [$block findBTerm $name]
+  set box [$bterm getBBox]
+  set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set net [$bterm getNet]
+  set load [first_load $net]
+  if {$load eq "NULL"} {
+    continue
+  }
+  # through the port buffer and any buffers that the placer's repair added
+  set buffers {}
+  set inst [$load getInst]
+  while {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+    lappend buffers $inst
+    set loads {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      break
+    }
+    set load [lindex $loads 0]
+    set inst [$load getInst]
+  }
+  if {![string match SDF* [[$inst getMaster] getName]] || [[$load getMTerm] getName] ne "D"} {
+    continue
+  }
+  set row [expr {2 + ($k * 7) % $rows}]
+  set width [microns [[$inst getMaster] getWidth]]
+  $inst setLocation [dbu [expr {min(max($x - $width / 2, $x0), $x1 - $width)}]] \
+    [dbu [expr {$y1 - $row * $row_height}]]
+  $inst setPlacementStatus LOCKED
+  lappend moved $inst
+  dict set target $inst [$inst getLocation]
+  set depth 0
+  foreach buffer $buffers {
+    $buffer setLocation [dbu [expr {min(max($x + 1.2 + 0.4 * $depth, $x0), $x1 - 1.0)}]] [dbu [expr {$y1 - $row * $row_height}]]
+    $buffer setPlacementStatus LOCKED
+    lappend moved $buffer
+    dict set target $buffer [$buffer getLocation]
+    incr depth
+  }
+  incr k
+}
+utl::info FLW 940 "[llength $moved] ingress pin registers and port buffers placed under their pins"
+
+# The control registers of each port (ready, framing, pointers, counters and
+# the head's slice) go beside its valid and last pins, so that the logic that
+# those pins drive follows them there. The data path registers stay under
+# their own pins or with their loads.
+set control {}
+for {set p 0} {$p < 4} {incr p} {
+  set box [[$block findBTerm ig${p}_valid] getBBox]
+  set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[string first "g_port\[$p\].u_ingress." $name] != 0
+        || ![string match SDF* [[$inst getMaster] getName]]
+        || [regexp {u_ingress\.(pin_data|pin_addr|pin_attr|channel_|entry_)} $name]
+        || $inst in $moved} {
+      continue
+    }
+    dict set control $inst $x
+  }
+}
+set k 0
+dict for {inst x} $control {
+  set row [expr {2 + ($k * 7) % $rows}]
+  $inst setLocation [dbu [expr {min(max($x - 4.0 + ($k % 8), $x0), $x1 - 2.0)}]] [dbu [expr {$y1 - $row * $row_height}]]
+  $inst setPlacementStatus LOCKED
+  lappend moved $inst
+  dict set target $inst [$inst getLocation]
+  incr k
+}
+utl::info FLW 941 "[dict size $control] ingress control registers placed beside the valid and last pins"
+
+# The register behind upd_ready goes beside its pin at the east edge, away
+# from the update router that feeds all four slices.
+foreach name [ports_matching upd_ready] {
+  set bterm [$block findBTerm $name]
+  set box [$bterm getBBox]
+  set iterm NULL
+  foreach candidate [[$bterm getNet] getITerms] {
+    if {[$candidate isOutputSignal]} {
+      set iterm $candidate
+    }
+  }
+  while {$iterm ne "NULL" && [regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+    set input [[$iterm getInst] findITerm A]
+    set iterm NULL
+    foreach candidate [[$input getNet] getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set iterm $candidate
+      }
+    }
+  }
+  if {$iterm eq "NULL" || ![string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+    utl::warn FLW 942 "no register found behind $name"
+    continue
+  }
+  set inst [$iterm getInst]
+  $inst setLocation [expr {[$box xMin] - [dbu 4.0]}] [expr {[$box yMin] + [dbu 1.0]}]
+  $inst setPlacementStatus LOCKED
+  lappend moved $inst
+  dict set target $inst [$inst getLocation]
+  utl::info FLW 943 "[$inst getName] placed beside $name"
+}
+
+# the rest of the placement makes room around them
+global_placement -incremental -density $::env(PLACE_DENSITY) -routability_driven -timing_driven
+foreach inst $moved {
+  $inst setPlacementStatus PLACED
+  $inst setLocation {*}[dict get $target $inst]
+}

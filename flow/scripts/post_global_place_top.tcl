@@ -1,0 +1,2 @@
+source $::env(FLOW_SCRIPTS)/pin_registers_top.tcl
+source $::env(FLOW_SCRIPTS)/scan_stitch.tcl
