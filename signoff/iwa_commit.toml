@@ -34,3 +34,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops after the floorplan, and the chains are stitched after global placement"
+
+# the commit unit on its own, with every slot driven through the cases that the top reaches only by chance
+[[extra_bench]]
+top = "iwa_commit_tb"
+files = ["tb/iwa_commit_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
