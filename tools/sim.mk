@@ -73,3 +73,26 @@ bench-faults:
 	  else echo "$$name: caught"; fi; \
 	done; exit $$failed
 bench-faults: $(BENCH_DIR)/files.f
+
+# The commit unit's own testbench must fail on each planted fault of
+# tests/cases/commit_*.patch.
+COMMIT_FAULTS := $(sort $(wildcard tests/cases/commit_*.patch))
+COMMIT_BENCH_RTL = $(shell python3 scripts/stage.py files designs/iwa_commit.json) rtl/macros/fakeregfile_64x64.sv
+
+.PHONY: commit-bench commit-bench-faults
+commit-bench:
+	poppy sim $(COMMIT_BENCH_RTL) -v $(BENCH_CELLS) tb/iwa_commit_tb.sv --top iwa_commit_tb --timescale 1ns/1ps \
+	  --threads 1 --build-threads $(BENCH_JOBS) --cache $(BENCH_DIR)/commit/poppy +seed=$(SEED) +period_ns=$(PERIOD_NS)
+
+commit-bench-faults:
+	@failed=0; for fault in $(COMMIT_FAULTS); do \
+	  name=$$(basename $$fault .patch); dir=$(BENCH_DIR)/faults/$$name; \
+	  rm -rf $$dir; mkdir -p $$dir; cp -r rtl $$dir/; patch -s -p1 -d $$dir < $$fault || exit 1; \
+	  if poppy sim $(addprefix $$dir/,$(COMMIT_BENCH_RTL)) -v $(BENCH_CELLS) tb/iwa_commit_tb.sv --top iwa_commit_tb \
+	    --timescale 1ns/1ps --threads 1 --build-threads $(BENCH_JOBS) --cache $$dir/poppy +seed=$(SEED) \
+	    +period_ns=$(PERIOD_NS) > $$dir/sim.log 2>&1 && grep -q '^BENCH PASS' $$dir/sim.log; then \
+	    echo "$$name: the commit unit's testbench passed"; failed=1; \
+	  elif ! grep -q 'BENCH FAIL\|Assertion\|assert' $$dir/sim.log; then \
+	    echo "$$name: the run did not reach a check"; tail -5 $$dir/sim.log; failed=1; \
+	  else echo "$$name: caught"; fi; \
+	done; exit $$failed
