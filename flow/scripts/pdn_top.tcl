@@ -29,7 +29,13 @@ add_pdn_stripe -grid slice -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -of
 add_pdn_connect -grid slice -layers {M5 M6}
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.078 0.078}
 
-# the commit unit has its supply pins on M6, under the M7 straps
+# The commit unit has its supply pins on M6, under the M7 straps. The top
+# feeds each of those pins through the M7 straps that cross it, and at the
+# core's 8.64 um pitch the lengths of M6 between them dropped 3.2% in the
+# top's IR run, so the commit unit gets M7 straps of its own at 2.16 um; the
+# top routes little over it.
 define_pdn_grid -name commit -voltage_domains CORE -macro -cells iwa_commit \
   -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid commit -layer M7 -width 0.544 -spacing 0.192 -pitch 2.16 -offset 1.08
 add_pdn_connect -grid commit -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid commit -layers {M7 M8}
