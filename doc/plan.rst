@@ -846,31 +846,31 @@ routed partitions.
 Port budgets count from the mean arrival, so the registers on partition ports
 are kept near the mean.
 
-Run route-01 built the tree of each level with SLVT clock buffers and a
-30 ps skew bound, and its figures at SS are below.
-The whole-block figure is composed from the levels' own timing, not taken
-from flat timing, which was not run.
+Each level's tree is built with SLVT clock buffers and a 30 ps skew bound.
+The figures below are measured flat over the routed levels of run route-06
+at SS, from the ``clk`` pin to every register and macro clock pin of the
+top and of the five partition copies (``make check-clock-tree``).
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock insertion at SS, run route-01
+   * - Clock insertion at SS, run route-06
      - Range (ps)
      - Spread (ps)
-   * - ``iwa_slice``, within the level
-     - 188 to 212
-     - 24
-   * - ``iwa_commit``, within the level
-     - 275 to 341
-     - 67
-   * - ``iwa``, at the top's own registers
-     - 432 to 449
-     - 17
-   * - whole block from the ``clk`` pin, composed
-     - 405 to 472
-     - 67
+   * - ``iwa``, its own registers
+     - 451.2 to 473.6
+     - 22.4
+   * - ``iwa_slice`` copies
+     - 462.3 to 487.4
+     - 25.1
+   * - ``iwa_commit``
+     - 444.9 to 492.9
+     - 48.0
+   * - whole block
+     - 444.9 to 492.9
+     - 48.0
 
-Both composed figures are within the limits of 600 ps and 100 ps.
+Both whole-block figures are within the limits of 600 ps and 100 ps.
 
 Power grid and IR drop
 ----------------------
