@@ -858,16 +858,16 @@ top and of the five partition copies (``make check-clock-tree``).
      - Range (ps)
      - Spread (ps)
    * - ``iwa``, its own registers
-     - 451.2 to 473.6
-     - 22.4
+     - 476.8 to 504.2
+     - 27.4
    * - ``iwa_slice`` copies
-     - 462.3 to 487.4
-     - 25.1
+     - 472.7 to 505.3
+     - 32.6
    * - ``iwa_commit``
-     - 444.9 to 492.9
+     - 463.8 to 511.8
      - 48.0
    * - whole block
-     - 444.9 to 492.9
+     - 463.8 to 511.8
      - 48.0
 
 Both whole-block figures are within the limits of 600 ps and 100 ps.
