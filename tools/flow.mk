@@ -1,4 +1,6 @@
 LAYPNR ?= laypnr
+# the GDS merge's fix-up runs in the Python that has KLayout's module
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 OPENROAD_VIEWER ?= $(shell command -v openroad)
 
 # the flow checks OPENROAD_EXE with test -x, so it gets a full path
@@ -147,7 +149,10 @@ final-$(1): $(call layout_inputs,$(1))
 	$(call flow_script,$(1),flow/scripts/report_stage.tcl) FLOW_REPORTS=$(FLOW_BUILD)/$(1)/reports \
 		REPORT_STAGE=6_final REPORT_NAME=final
 	cp $(call flow_results,$(1))/6_final.def $(FLOW_BUILD)/$(1)/final.def
-	cp $(call flow_results,$(1))/6_final.gds $(FLOW_BUILD)/$(1)/final.gds
+	$(if $(filter iwa,$(1)),$(GDS_PYTHON) $(PROJECT_DIR)/scripts/gds_partitions.py \
+		$(call flow_results,$(1))/6_final.gds $(FLOW_BUILD)/$(1)/final.gds \
+		$(foreach p,$(PARTITIONS),--partition $(p)=$(FLOW_BUILD)/$(p)/final.gds),\
+		cp $(call flow_results,$(1))/6_final.gds $(FLOW_BUILD)/$(1)/final.gds)
 	cp $(call flow_results,$(1))/6_final.v $(FLOW_BUILD)/$(1)/final.v
 
 # a level that was never finished is finished first
