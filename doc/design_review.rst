@@ -136,11 +136,12 @@ A later change to the architecture is reviewed in the same way.
      - serious
      - Partitions sized from flop counts, with queue entries clock-gated
        instead of held by multiplexers.
-       The outline is now 462.528 x 231.438 um (Design plan, section
+       At freeze the outline is 455.184 x 227.928 um (Design plan, section
        Floorplan).
      - First synthesis: 13,538 flops and 32,887 cells in the commit unit.
-       Floorplan check at run place-01: placed utilization 42.8%.
-       Run route-01: routed utilization 44.7%, outline 2.00:1.
+       Run route-03 routed the first outline to 45.1%, and the freeze
+       outline sized from it routed to 45.5% (run route-04, floorplan
+       check), with the die at 1.997:1.
    * - 10
      - With slice supply pins on M6 and an abstract that blocks whole
        layers, about 1,000 eastbound wires must pass through the 12 um north
@@ -148,11 +149,14 @@ A later change to the architecture is reviewed in the same way.
      - serious, minor with an exact abstract
      - Slice supply pins on M5, abstracts written with the exact shapes of
        pins and straps, and M6 over the slices left to the top.
-     - Not met yet.
-       Run route-01 left 82 global-route overflow edges at the top, in the
-       north channel over ingress ports 1 and 2, where pin registers were
-       placed away from their pins.
-       Detailed routing ended with no DRC marker.
+     - Partly met.
+       The eastbound data crosses the slices on M6 and every top run routed
+       with no DRC marker.
+       Global routing still ends with 66 overflow edges at the
+       top (run route-06), single gcells at the M7 strap via stacks along
+       the north edge and over the slices, where the M6 straps into the
+       slices take a third of the tracks (runs ``route-05.rst`` and
+       ``route-06.rst``).
    * - 11
      - The top's 2.0% of IR drop needs a fine feed over the commit unit,
        where the regfiles alone give about 4.9 W/mm2.
@@ -162,8 +166,10 @@ A later change to the architecture is reviewed in the same way.
        unit.
        The pitch is 30 um over the whole die (Design plan, section Bump
        pitch).
-     - Not covered yet.
-       No IR run has been made at any level.
+     - The top's whole sign-off run, with the bump sites of Design plan,
+       section Bump pitch, as sources: 1.64% on VDD and 1.75% on VSS, within
+       the top's 2.0%, and 2.18% with the commit unit's 0.43% added.
+       ``make check-ir-sum`` adds the levels.
 
 Run same_line has no finding of its own.
 It checks that of several writes to one line in flight at most one takes the
@@ -180,8 +186,8 @@ The edges now carry 1,292 and 1,237 pins.
 
 Since then the header-to-decision latency has been measured at 6 cycles to
 the slice's output register (``make check-latency``), and clock insertion
-composed from the levels at run route-01 at 405 to 472 ps with a spread of
-67 ps.
+measured flat over all levels at run route-06 at 463.8 to 511.8 ps with a
+spread of 48.0 ps (``make check-clock-tree``).
 The protocol models later showed two behaviours that Interface now states.
 Cross-port order on one line is free (case
 ``tests/cases/cross_port_line_order.txt``), and a notice can wait while

@@ -3,7 +3,8 @@ Integration notes
 
 The inbound write accelerator is a hard block of the server I/O hub, which
 places it twice.
-Each instance is a 462.528 x 231.438 um rectangle with its own power grid up to M9.
+Each instance is a 455.184 x 227.928 um rectangle with its own power grid up
+to M9.
 It takes ``clk`` at its southwest corner, where the hub's clock spine taps,
 and its ingress ports on the north edge.
 Its ports and registers are specified in Interface, and its internal design,
@@ -170,9 +171,10 @@ Drop in the bumps and the package is outside it.
 
 The macros draw 128 mW at the figures used for IR analysis (8 mW for each
 fakeram_256x128, 4 mW for each fakeregfile_64x64).
-Logic power is not known yet.
-It will be given by the top-level sign-off power run on the routed netlist
-of the base revision, with the activity of the testbench workload.
+With the activity of the testbench workload at TT, sign-off's power runs on
+the routed netlists give 24.1 mW for each slice, 159.7 mW for the commit
+unit and 275.9 mW for the whole block (19.9 mW in the top's own cells), macros
+included.
 
 Views
 -----
@@ -224,30 +226,17 @@ items.
      - 110,056 (4 x 16,277 + 32,887 + 12,061)
      - first synthesis, ``make synth``
    * - outline
-     - 462.528 x 231.438 um, 2.00:1
-     - route-01
+     - 455.184 x 227.928 um, 1.997:1
+     - route-04 and route-06
    * - partition utilization, routed
-     - slice 44.1%, commit unit 44.7%
-     - route-01
-   * - clock insertion and spread at SS
-     - 405 to 472 ps, 67 ps, composed from the levels
-     - route-01
+     - slice 46.0%, commit unit 45.5%
+     - route-06
+   * - clock insertion and skew at SS, flat over all levels
+     - 463.8 to 511.8 ps, 48.0 ps
+     - route-06, ``make check-clock-tree``
    * - write interval, four ports at full rate
      - 2.000 cycles
      - testbench workload run
 
-.. list-table::
-   :header-rows: 1
-
-   * - Figure not measured yet
-     - Run that gives it
-   * - pin coordinates
-     - first top-level floorplan, base revision
-   * - clock insertion and skew over all levels, flat
-     - flat clock report on the routed top, base revision
-   * - logic power
-     - top-level sign-off power run with the testbench workload
-   * - IR drop of each level and their sum
-     - sign-off IR run of each level, and the script that adds them
-   * - share of instances moved by each ECO
-     - the ECO's script on its routed database
+The pin coordinates are those of the routed top's DEF, which
+``make final-iwa`` writes to ``build/flow/iwa/final.def``.

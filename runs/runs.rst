@@ -20,106 +20,6 @@ A record of each run that decided something is named in the last column.
      - DRC
      - Area (um2)
      - Record
-   * - route-03
-     - iwa_slice
-     - GDS
-     - +69.0
-     - 0
-     - +8.3
-     - 0
-     - 0
-     - 3,004
-     - ``route-03.rst``
-   * - route-03
-     - iwa_commit
-     - GDS
-     - +18.1
-     - 0
-     - +5.6
-     - 0
-     - 0
-     - see route-04
-     - ``route-03.rst``
-   * - route-04
-     - iwa_slice
-     - GDS
-     - +73.4
-     - 0
-     - +11.1
-     - 0
-     - 0
-     - 3,004 at sign-off
-     - ``route-04.rst``
-   * - route-04
-     - iwa_commit
-     - GDS
-     - +31.5
-     - 0
-     - +6.0
-     - 0
-     - 0
-     - see route-06
-     - ``route-04.rst``
-   * - route-05a
-     - iwa
-     - GDS
-     - -126.5
-     - -257.0
-     - +5.9
-     - 106
-     - 0
-     - partitions counted as macros
-     - ``route-05.rst``
-   * - route-05b
-     - iwa
-     - global route
-     - not reached
-     - not reached
-     - not reached
-     - 619
-     - not routed
-     - not reached
-     - ``route-05.rst``
-   * - route-05c
-     - iwa
-     - GDS
-     - +3.1
-     - 0
-     - +7.0
-     - 106
-     - 0
-     - partitions counted as macros
-     - ``route-05.rst``
-   * - route-05d
-     - iwa
-     - GDS
-     - +34.6
-     - 0
-     - +6.2
-     - 223
-     - 0
-     - partitions counted as macros
-     - ``route-05.rst``
-   * - route-05e
-     - iwa
-     - GDS
-     - -24.5
-     - -24.5
-     - +7.4
-     - 111
-     - 0
-     - partitions counted as macros
-     - ``route-05.rst``
-   * - route-05f
-     - iwa
-     - GDS
-     - +39.1
-     - 0
-     - +6.7
-     - 105
-     - 0
-     - partitions counted as macros
-     - ``route-05.rst``
    * - place-01
      - iwa_slice
      - placement
@@ -220,3 +120,134 @@ A record of each run that decided something is named in the last column.
      - not routed
      - see route-02
      - ``place-02.rst``
+   * - route-03
+     - iwa_slice
+     - GDS
+     - +69.0
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 3,004
+     - ``route-03.rst``
+   * - route-03
+     - iwa_commit
+     - GDS
+     - +18.1
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - see route-04
+     - ``route-03.rst``
+   * - route-04
+     - iwa_slice
+     - GDS
+     - +73.4
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 3,004 at sign-off
+     - ``route-04.rst``
+   * - route-04
+     - iwa_commit
+     - GDS
+     - +31.5
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - see route-06
+     - ``route-04.rst``
+   * - route-05a
+     - iwa
+     - GDS
+     - -126.5
+     - -257.0
+     - +5.9
+     - 106
+     - 0
+     - partitions counted as macros
+     - ``route-05.rst``
+   * - route-05b
+     - iwa
+     - global route
+     - not reached
+     - not reached
+     - not reached
+     - 619
+     - not routed
+     - not reached
+     - ``route-05.rst``
+   * - route-05c
+     - iwa
+     - GDS
+     - +3.1
+     - 0
+     - +7.0
+     - 106
+     - 0
+     - partitions counted as macros
+     - ``route-05.rst``
+   * - route-05d
+     - iwa
+     - GDS
+     - +34.6
+     - 0
+     - +6.2
+     - 223
+     - 0
+     - partitions counted as macros
+     - ``route-05.rst``
+   * - route-05e
+     - iwa
+     - GDS
+     - -24.5
+     - -24.5
+     - +7.4
+     - 111
+     - 0
+     - partitions counted as macros
+     - ``route-05.rst``
+   * - route-05f
+     - iwa
+     - GDS
+     - +39.1
+     - 0
+     - +6.7
+     - 105
+     - 0
+     - partitions counted as macros
+     - ``route-05.rst``
+   * - route-06
+     - iwa_slice
+     - GDS, SIGNOFF PASS
+     - +67.5 at sign-off
+     - 0
+     - +10.4 at sign-off
+     - 0
+     - 0
+     - 3,004
+     - ``route-06.rst``
+   * - route-06
+     - iwa_commit
+     - GDS, SIGNOFF PASS
+     - +53.9 at sign-off
+     - 0
+     - +0.9 at sign-off
+     - 6
+     - 0
+     - 8,234
+     - ``route-06.rst``
+   * - route-06
+     - iwa
+     - GDS
+     - +53.9 at sign-off
+     - 0
+     - +6.8 at sign-off
+     - 66
+     - 0
+     - partitions counted as macros
+     - ``route-06.rst``
+

@@ -1,0 +1,31 @@
+name,figure,value
+iwa_commit,bench_workload_end_ns,3054.7
+iwa_commit,bench_workload_start_ns,1057.1
+iwa_commit,bench_write_interval_cycles,2
+iwa_commit,cell_area_um2,8233.97
+iwa_commit,core_area_um2,26435.8
+iwa_commit,die_area_um2,26718.5
+iwa_commit,excepted_endpoints,0
+iwa_commit,exceptions,1
+iwa_commit,hold_slack_ns,0.00087
+iwa_commit,period_ns,1.111
+iwa_commit,power_mw,159.677
+iwa_commit,setup_slack_ns,0.053917
+iwa_commit,synth_cells,32887
+iwa_commit,timed_endpoints,59572
+iwa_commit,wire_length_um,598367
+iwa_slice,bench_workload_end_ns,3054.7
+iwa_slice,bench_workload_start_ns,1057.1
+iwa_slice,bench_write_interval_cycles,2
+iwa_slice,cell_area_um2,3000.04
+iwa_slice,core_area_um2,12738
+iwa_slice,die_area_um2,12874.3
+iwa_slice,excepted_endpoints,0
+iwa_slice,exceptions,1
+iwa_slice,hold_slack_ns,0.010381
+iwa_slice,period_ns,1.111
+iwa_slice,power_mw,24.0819
+iwa_slice,setup_slack_ns,0.067534
+iwa_slice,synth_cells,16277
+iwa_slice,timed_endpoints,18390
+iwa_slice,wire_length_um,125096
