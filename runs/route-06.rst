@@ -121,7 +121,7 @@ Whole runs
    * - verdict
      - SIGNOFF PASS, 27 checks
      - SIGNOFF PASS, 27 checks
-     - routing fails, 25 checks pass, drc had not ended at this record
+     - SIGNOFF FAIL: routing and drc fail, 27 checks pass
    * - setup, func, SS (ps)
      - +67.5
      - +53.9
@@ -145,7 +145,7 @@ Whole runs
    * - DRC and LVS
      - pass, 0 markers beyond the stock classes
      - pass
-     - LVS pass; DRC not finished
+     - LVS pass; DRC fails (V6.S.1-2-3 34,216, M4.W.3 868, V4.S.1-2-3 2)
    * - mutants caught (all, control)
      - 26 of 30, 20 of 20
      - 28 of 30, 20 of 20
@@ -164,3 +164,16 @@ The flat checks on these layouts (``make check-flat-timing``,
 functional mode, +158.5 ps and +5.1 ps in shift, and clock insertion of
 463.8 to 511.8 ps with 48.0 ps of skew over every register and macro clock
 pin of all levels.
+
+The top's DRC (212 of its 1,058 windows) failed on three rules that stock
+blocks do not break:
+
+.. code-block:: text
+
+   fail rule/M4.W.3: 868 of 'M4 vertical width may not be an even integer multiple of its minimum width'
+   fail rule/V4.S.1-2-3: 2 of 'Min. spacing between V4 : 33nm'
+   fail rule/V6.S.1-2-3: 34216 of 'Min. spacing between V6 : 45nm'
+
+The V6 markers lie in the grid's via arrays, where the core grid's M2 to M7
+stacks were built without the wider cut pitch that the partitions' M6 to M7
+connections have. None of these was rerun.

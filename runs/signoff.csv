@@ -1,4 +1,20 @@
 name,figure,value
+iwa,bench_workload_end_ns,3054.7
+iwa,bench_workload_start_ns,1057.1
+iwa,bench_write_interval_cycles,2
+iwa,cell_area_um2,4586.31
+iwa,core_area_um2,103477
+iwa,die_area_um2,103749
+iwa,excepted_endpoints,470
+iwa,exceptions,7
+iwa,hold_slack_ns,0.006794
+iwa,max_delays_ns,1
+iwa,period_ns,1.111
+iwa,power_mw,275.887
+iwa,setup_slack_ns,0.053865
+iwa,synth_cells,12101
+iwa,timed_endpoints,23700
+iwa,wire_length_um,486182
 iwa_commit,bench_workload_end_ns,3054.7
 iwa_commit,bench_workload_start_ns,1057.1
 iwa_commit,bench_write_interval_cycles,2
