@@ -195,3 +195,70 @@ lookups take every port cycle with its queue at most half full (case
 ``tests/cases/notice_starved_by_lookups.txt``).
 Run notice_order drives evictions under lookup load in one slice, and no run
 checks cross-port order on one line.
+
+Later reading of the plan
+-------------------------
+
+A later reading of the plan raised three more cases.
+In each the plan's text allowed a failure that the design does not have, so
+the plan was made explicit and a directed run now shows each case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 12
+     - A port sends the first beat of a write and its second beat 30 cycles
+       later.
+       The header is decided within about 7 cycles, and a head that retires
+       once it is decided would leave with half its data and free a slot
+       that the second beat still writes.
+     - serious
+     - The plan retires a head only once it is decided and both of its data
+       beats have been written.
+       An order-queue entry is ready only with its header, both beats and
+       its decision (``iwa_commit_entry``).
+     - Run review_cases, case ``tests/cases/late_second_beat.txt``, for a
+       memory-path and a coherent line with the other port of the pair idle
+       and streaming, and with the port's 32 slots filled behind the late
+       line.
+       Fault ``review_ready_without_second_beat.patch``.
+   * - 13
+     - Egress 0 holds no credit when a memory-path write to line L is
+       decided.
+       An allocation for L is accepted 20 cycles later and a credit returns
+       60 cycles after the write.
+       If the line could start before its credit returned, the revoke would
+       miss it and the line would reach memory long after a + V.
+     - serious
+     - Interface and the plan state that a line starts to leave only at an
+       edge at which its egress port holds a credit, spends the credit
+       there, and is transferred exactly four edges later.
+       The egress starts a line only while its credit count is not zero, so
+       the revoke still finds the line waiting and it leaves coherent.
+     - Run review_cases, case ``tests/cases/credit_stall_allocation.txt``,
+       in every slice.
+       Fault ``review_revoke_hit_dropped.patch``.
+   * - 14
+     - An eviction under parity_inject leaves a way with valid 0 and bad
+       parity.
+       If a later allocation took that way as free it would store good
+       parity, and writes to the set would go to memory although the set
+       had held a bad way.
+     - serious
+     - Interface keeps the rule that a way with bad parity is never matched,
+       never chosen as free, and is written back unchanged by a notice.
+       The filter takes a way as free only with good parity
+       (``iwa_slice_filter``), so the set goes coherent until the next core
+       reset.
+     - Run review_cases, case ``tests/cases/bad_parity_way_free.txt``, with
+       the testbench's filter copy checked way by way against the rule.
+       Fault ``review_free_way_ignores_parity.patch``.
+
+``make review-faults`` runs review_cases on each patched copy of the RTL and
+fails unless every fault fails the run.

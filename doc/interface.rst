@@ -290,7 +290,10 @@ accepted at edge a is transferred on egress at edge a + V or later, with
 V = 9.
 The egress transfer of a line is the edge at which the receiver samples
 ``egE_valid`` high, one edge after the block registers it.
-A line starts to leave four edges before its transfer.
+A line starts to leave only at an edge at which its egress port holds a
+credit.
+The credit is spent at that edge, and the line is transferred exactly four
+edges later.
 A memory-path write whose line starts to leave at edge a + 5 or later leaves
 coherent, and one that started earlier is transferred by edge a + 8.
 

@@ -136,14 +136,17 @@ hold multiplexer.
 
 Decisions from the four slices, up to four a cycle, are written by port and
 slot.
-A port's head retires only once it is decided.
+A port's head retires only once it is decided and both of its data beats
+have been written.
 A revoke from a slice turns a memory-path write coherent if its line has not
 started to leave.
 When a memory-path line leaves, the commit unit returns a release with its
 tracker id to the slice.
 The two ports of an egress pair share it round robin.
-A line is read as two words in consecutive cycles and sent as one 512-bit
-transfer while an egress credit is held.
+A line starts to leave only at an edge at which its egress port holds a
+credit, and it spends that credit at that edge.
+It is then read as two words in consecutive cycles and sent as one 512-bit
+transfer four edges after the start.
 A slot is freed after its second read, so that no word is read and written
 in the same cycle.
 

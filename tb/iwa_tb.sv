@@ -155,6 +155,7 @@ module iwa_tb;
   int credit_lat_min = 1;
   int credit_lat_max = 8;
   int eg_lines [NUM_EGRESS];
+  longint first_credit_edge [NUM_EGRESS];
 
   // home agent completions
   completion_t cpl_pending [$];
@@ -796,6 +797,7 @@ module iwa_tb;
       end
     end
     eg_credit[e] = give;
+    if (give && first_credit_edge[e] < 0) first_credit_edge[e] = now_edge;
     if (give && eg_credits[e] < EGRESS_CREDITS) eg_credits[e]++;
   endfunction
 
@@ -2821,6 +2823,227 @@ module iwa_tb;
     case_notice_starved_by_lookups();
   endtask
 
+  // tests/cases/late_second_beat.txt
+  task automatic case_late_second_beat();
+    localparam int GAP = 30;
+    localparam int STREAM = 40;
+
+    begin_scenario("late_second_beat");
+    for (int variant = 0; variant < 4; variant++) begin
+      bit coherent = variant[0];
+      bit busy = variant[1];
+      logic [39:0] line = stim.fresh_line(variant % NUM_SLICES);
+      logic [39:0] next = stim.fresh_line((variant + 1) % NUM_SLICES);
+      string what = "memory-path write with port 1 idle";
+      int first_write = writes.size();
+      int beside = 0;
+      longint base;
+      int late;
+      int after;
+
+      if (coherent && busy) what = "coherent write with port 1 streaming";
+      else if (coherent) what = "coherent write with port 1 idle";
+      else if (busy) what = "memory-path write with port 1 streaming";
+
+      if (coherent) begin
+        stim.push_notice(1'b1, line);
+        wait_notices_taken();
+        wait_cycles(20);
+      end
+      base = cycle + 10;
+      if (busy) begin
+        for (int k = 0; k < STREAM; k++) stim.push_write(1, stim.fresh_line(k % NUM_SLICES), 1'b0, 0, 0, base - 6);
+      end
+      stim.push_write(0, line, 1'b0, 0, GAP, base, 1'b1);
+      stim.push_write(0, next, 1'b0, 0, 0, 0, 1'b1);
+      drain();
+
+      late = write_from(line, 0);
+      after = write_from(next, 0);
+      expect_timing("first beat accepted", writes[late].t_first, base);
+      expect_timing("second beat accepted", writes[late].t_second, base + GAP + 1);
+      expect_left(late, coherent, !coherent, what);
+      if (writes[late].t_egress >= 0 && writes[late].t_egress - START_TO_TRANSFER <= writes[late].t_second)
+        fail($sformatf("%s: %s started to leave at edge %0d, not after its second beat at edge %0d", scenario,
+                       describe(late), writes[late].t_egress - START_TO_TRANSFER, writes[late].t_second));
+      if (after < 0 || writes[after].t_egress <= writes[late].t_egress)
+        fail($sformatf("%s: the write behind %s on port 0 did not leave after it", scenario, describe(late)));
+
+      // the other port of the pair keeps the egress while port 0 waits for its beat
+      for (int j = first_write; j < writes.size(); j++) begin
+        if (writes[j].port == 1 && writes[j].t_egress > writes[late].t_first && writes[j].t_egress <= writes[late].t_second) beside++;
+      end
+      info($sformatf("%s: %s, second beat %0d cycles after the first, left at edge %0d, %0d lines of port 1 left meanwhile",
+                     scenario, what, writes[late].t_second - writes[late].t_first, writes[late].t_egress, beside));
+      if (busy && beside == 0)
+        fail($sformatf("%s: no line of port 1 left egress 0 while %s waited for its second beat", scenario, describe(late)));
+    end
+
+    // slot reuse, with egress 0 stalled until the port holds all its slots
+    begin
+      logic [39:0] line = stim.fresh_line(0);
+      logic [39:0] spare = stim.fresh_line(1);
+      longint base;
+      int first_write = writes.size();
+      int taken = 0;
+      int late;
+      int reused;
+
+      hold_egress(0, 1);
+      base = cycle + 10;
+      stim.push_write(0, line, 1'b0, 0, GAP, base, 1'b1);
+      for (int k = 1; k < LINE_SLOTS; k++) stim.push_write(0, stim.fresh_line(k % NUM_SLICES));
+      stim.push_write(0, spare);
+      wait_cycles(10 + GAP + 4 * LINE_SLOTS);
+      for (int j = first_write; j < writes.size(); j++) begin
+        if (writes[j].port == 0) taken++;
+      end
+      if (taken != LINE_SLOTS)
+        fail($sformatf("%s: port 0 took %0d writes with egress 0 stalled, expected %0d", scenario, taken, LINE_SLOTS));
+      credit_hold[0] = 1'b0;
+      drain();
+
+      late = write_from(line, 0);
+      reused = write_from(spare, 0);
+      expect_left(late, 1'b0, 1'b1, "memory-path write with egress 0 stalled");
+      if (reused < 0 || writes[reused].t_first <= writes[late].t_egress - START_TO_TRANSFER)
+        fail($sformatf("%s: port 0 took a write into the slot of %s before that line started to leave", scenario, describe(late)));
+      else
+        info($sformatf("%s: the slot of the late line was taken again at edge %0d, %0d edges after it started to leave",
+                       scenario, writes[reused].t_first, writes[reused].t_first - writes[late].t_egress + START_TO_TRANSFER));
+    end
+  endtask
+
+  // tests/cases/credit_stall_allocation.txt
+  task automatic case_credit_stall_allocation();
+    localparam int NOTICE_AFTER = 20;
+    localparam int CREDIT_AFTER = 60;
+
+    begin_scenario("credit_stall_allocation");
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      logic [39:0] line = stim.fresh_line(s);
+      longint base;
+      longint a;
+      longint started;
+      int i;
+
+      hold_egress(0, 1);
+      base = cycle + 10;
+      stim.push_write(0, line, 1'b0, 0, 0, base, 1'b1);
+      stim.push_notice(1'b1, line, 0, base + NOTICE_AFTER);
+      wait_cycles(10 + CREDIT_AFTER);
+      first_credit_edge[0] = -1;
+      credit_hold[0] = 1'b0;
+      wait_left(line);
+
+      i = write_from(line, 0);
+      a = notice_edge(1'b1, line);
+      started = writes[i].t_egress - START_TO_TRANSFER;
+      expect_timing("write accepted", writes[i].t_first, base);
+      expect_timing("allocation accepted", a, base + NOTICE_AFTER);
+      expect_left(i, 1'b1, 1'b1, "memory-path write whose line was allocated during the credit stall");
+      if (!writes[i].coherent)
+        fail($sformatf("%s: %s left on the memory path %0d edges after the allocation of its line, V = %0d", scenario,
+                       describe(i), writes[i].t_egress - a, VIS_EGRESS));
+      if (first_credit_edge[0] < 0 || started <= first_credit_edge[0])
+        fail($sformatf("%s: %s started to leave at edge %0d, before egress 0 had a credit back (first returned at %0d)",
+                       scenario, describe(i), started, first_credit_edge[0]));
+      info($sformatf("%s: write accepted at %0d, allocation at %0d, first credit back at %0d, line started at %0d and left coherent %b",
+                     scenario, writes[i].t_first, a, first_credit_edge[0], started, writes[i].coherent));
+      drain();
+      expect_read(REG_CPL_ERRORS, 32'(exp_cpl_err));
+    end
+  endtask
+
+  // tests/cases/bad_parity_way_free.txt
+  function automatic void expect_way(int s, int x, int w, bit valid, bit bad, logic [TAG_W-1:0] tag, string when);
+    if (fm_valid[s][x][w] != valid || fm_bad[s][x][w] != bad || (valid && fm_tag[s][x][w] != tag))
+      fail($sformatf("bench: %s: filter copy of slice %0d set %0d way %0d %s: valid %b, bad parity %b, tag %h, expected %b, %b, %h",
+                     scenario, s, x, w, when, fm_valid[s][x][w], fm_bad[s][x][w], fm_tag[s][x][w], valid, bad, tag));
+  endfunction
+
+  function automatic void expect_coherent_rule(int i, string what);
+    if (i < 0 || writes[i].verdict != CLASS_COHERENT)
+      fail($sformatf("bench: %s: the rule did not require the %s to go coherent", scenario, what));
+  endfunction
+
+  function automatic bit set_empty(int s, int x);
+    if (fm_ovf[s][x] != 0) return 1'b0;
+    for (int w = 0; w < WAYS; w++) begin
+      if (fm_valid[s][x][w] || fm_bad[s][x][w]) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic case_bad_parity_way_free();
+    int s = 2;
+    int x = stim.rand_range(0, SETS - 1);
+    logic [39:0] line_y;
+    logic [39:0] line_z;
+    logic [39:0] line_f;
+    logic [39:0] line_g;
+
+    begin_scenario("bad_parity_way_free");
+    while (!set_empty(s, x)) x = (x + 1) % SETS;
+    line_y = stim.fresh_line(s, x);
+    line_z = stim.fresh_line(s, x);
+    line_f = stim.fresh_line(s, x);
+    line_g = stim.fresh_line(s, x);
+
+    // Y into way 0, then evicted under injection
+    stim.push_notice(1'b1, line_y);
+    wait_notices_taken();
+    expect_way(s, x, 0, 1'b1, 1'b0, tag_of(line_y), "after the allocation of Y");
+    wait_cycles(INJECT_GUARD + 20);
+    control_write(32'h0000_000F | (32'h1 << (4 + s)));
+    wait_cycles(20);
+    stim.push_notice(1'b0, line_y);
+    wait_notices_taken();
+    expect_way(s, x, 0, 1'b0, 1'b1, '0, "after the eviction of Y under injection");
+    wait_cycles(INJECT_GUARD + 20);
+    control_write(32'h0000_000F);
+    wait_cycles(20);
+
+    // Z passes over the bad way
+    stim.push_notice(1'b1, line_z);
+    wait_notices_taken();
+    expect_way(s, x, 0, 1'b0, 1'b1, '0, "after the allocation of Z");
+    expect_way(s, x, 1, 1'b1, 1'b0, tag_of(line_z), "after the allocation of Z");
+    wait_cycles(20);
+    stim.push_notice(1'b0, line_z);
+    wait_notices_taken();
+    expect_way(s, x, 0, 1'b0, 1'b1, '0, "after the eviction of Z");
+    expect_way(s, x, 1, 1'b0, 1'b0, '0, "after the eviction of Z");
+    wait_cycles(20);
+
+    stim.push_write(0, line_f, 1'b0, 0, 0, 0, 1'b1);
+    stim.push_write(1, line_z, 1'b0, 0, 0, 0, 1'b1);
+    drain();
+    expect_coherent_rule(write_from(line_f, 0), "write to F");
+    expect_coherent_rule(write_from(line_z, 1), "write to Z after its eviction");
+    expect_left(write_from(line_f, 0), 1'b1, 1'b0, "write to F, a new line of a set with a bad way");
+    expect_left(write_from(line_z, 1), 1'b1, 1'b0, "write to Z after its eviction");
+    check_counters();
+
+    // the core reset rewrites the set
+    core_reset();
+    wait_init();
+    control_write(32'h0000_000F);
+    wait_cycles(20);
+    stim.push_write(2, line_z, 1'b0, 0, 0, 0, 1'b1);
+    stim.push_write(3, line_g, 1'b0, 0, 0, 0, 1'b1);
+    drain();
+    expect_left(write_from(line_z, 2), 1'b0, 1'b1, "write to Z after the core reset");
+    expect_left(write_from(line_g, 3), 1'b0, 1'b1, "write to G after the core reset");
+  endtask
+
+  task automatic test_review_cases();
+    control_write(32'h0000_000F);
+    case_late_second_beat();
+    case_credit_stall_allocation();
+    case_bad_parity_way_free();
+  endtask
+
   // plusargs, clocks and run
   initial begin
     real half;
@@ -2840,6 +3063,7 @@ module iwa_tb;
       credit_hold[e] = 1'b0;
       credit_extra[e] = 0;
       eg_lines[e] = 0;
+      first_credit_edge[e] = -1;
     end
     eg_credit = '0;
     for (int s = 0; s < NUM_SLICES; s++) begin
@@ -2917,7 +3141,7 @@ module iwa_tb;
     wait (booted);
     case (test_name)
       "workload", "filter_off", "core_reset", "apb_reset", "ct_pool", "sram_port", "notice_order",
-      "stale_memory", "overflow_parity", "errors_regs", "same_line", "counterexamples": ;
+      "stale_memory", "overflow_parity", "errors_regs", "same_line", "counterexamples", "review_cases": ;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         end_run();
@@ -3017,6 +3241,14 @@ module iwa_tb;
     wait (booted);
     if (test_name == "counterexamples") begin
       test_counterexamples();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (booted);
+    if (test_name == "review_cases") begin
+      test_review_cases();
       finish_test();
     end
   end

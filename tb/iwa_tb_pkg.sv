@@ -8,6 +8,7 @@ package iwa_tb_pkg;
   localparam int LINE_SLOTS = 32;
   localparam int VIS_DECISION = 4;
   localparam int VIS_EGRESS = 9;
+  localparam int START_TO_TRANSFER = 4;
   localparam int DECISION_BOUND = 7;
   localparam int INIT_CYCLES = 256;
   localparam int OVF_MAX = 7;
