@@ -5,7 +5,8 @@ SEED ?= 1
 PERIOD_NS ?= 1.111
 BENCH_DIR ?= build/tb
 BENCH_JOBS ?= 2
-BENCH_TESTS ?= workload filter_off core_reset apb_reset ct_pool sram_port notice_order stale_memory overflow_parity errors_regs same_line counterexamples
+BENCH_TESTS ?= workload filter_off core_reset apb_reset ct_pool sram_port notice_order stale_memory overflow_parity errors_regs same_line counterexamples \
+	review_cases
 
 BENCH_RTL ?= rtl/iwa_pkg.sv $(filter-out rtl/iwa_pkg.sv,$(sort $(wildcard rtl/*/*.sv)))
 BENCH_SRC := $(shell cat tb/iwa_tb.f)
@@ -73,6 +74,29 @@ bench-faults:
 	  else echo "$$name: caught"; fi; \
 	done; exit $$failed
 bench-faults: $(BENCH_DIR)/files.f
+
+# The review_cases run must fail a check on each planted fault of
+# tests/cases/review_*.patch, each in a patched copy of the RTL.
+REVIEW_FAULTS := $(sort $(wildcard tests/cases/review_*.patch))
+
+.PHONY: review-faults
+review-faults: $(BENCH_DIR)/files.f
+	@test -n "$(REVIEW_FAULTS)" || { echo "no review faults in tests/cases"; exit 1; }
+	@failed=0; for fault in $(REVIEW_FAULTS); do \
+	  name=$$(basename $$fault .patch); dir=$(BENCH_DIR)/faults/$$name; \
+	  rm -rf $$dir; mkdir -p $$dir; cp -r rtl $$dir/; \
+	  if ! patch -s -p1 -d $$dir < $$fault; then echo "$$name: the patch did not apply"; failed=1; continue; fi; \
+	  sed "s#^rtl/#$$dir/rtl/#" $(BENCH_DIR)/files.f > $$dir/files.f; \
+	  poppy sim -f $$dir/files.f --top iwa_tb --timescale 1ns/1ps --threads 1 --build-threads $(BENCH_JOBS) \
+	    --cache $$dir/poppy +test=review_cases +seed=$(SEED) +period_ns=$(PERIOD_NS) > $$dir/sim.log 2>&1; \
+	  if grep -q '^BENCH PASS' $$dir/sim.log; then \
+	    echo "$$name: the review_cases run passed"; failed=1; \
+	  elif ! grep -q 'test review_cases' $$dir/sim.log; then \
+	    echo "$$name: the run did not start"; tail -5 $$dir/sim.log; failed=1; \
+	  elif ! grep -q '^BENCH FAIL' $$dir/sim.log; then \
+	    echo "$$name: the run ended without a failed check"; tail -5 $$dir/sim.log; failed=1; \
+	  else echo "$$name: caught"; grep -m 3 '^BENCH FAIL' $$dir/sim.log | cut -c 1-200 | sed 's/^/  /'; fi; \
+	done; exit $$failed
 
 # The commit unit's own testbench must fail on each planted fault of
 # tests/cases/commit_*.patch.
