@@ -63,7 +63,8 @@
       "+test=overflow_parity",
       "+test=errors_regs",
       "+test=same_line",
-      "+test=counterexamples"
+      "+test=counterexamples",
+      "+test=review_cases"
     ]
   },
   "spec": "doc/interface.rst",
