@@ -92,6 +92,21 @@ $(foreach level,$(LEVELS),signoff-$(level)): signoff-%:
 	$(MAKE) --no-print-directory synth-$* final-$*
 	$(SIGNOFF) run signoff/$*.toml
 
+# The revision with both ECOs: a copy of the RTL and testbench with every
+# patch of eco/ applied, in name order. The frozen sources stay as they are.
+ECO_BUILD := $(PROJECT_DIR)/build/eco
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+.PHONY: eco-sources
+eco-sources: $(ECO_BUILD)/src/applied.txt
+
+$(ECO_BUILD)/src/applied.txt: $(ECO_PATCHES) $(wildcard rtl/*.sv rtl/*/*.sv tb/*)
+	rm -rf $(ECO_BUILD)/src
+	mkdir -p $(ECO_BUILD)/src
+	cp -r rtl tb $(ECO_BUILD)/src/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_BUILD)/src < $$patch || exit 1; done
+	printf '%s\n' $(ECO_PATCHES) > $@
+
 # the top's IR-drop feed points, from its bump sites and routed M9 straps
 bump-sources: $(FLOW_BUILD)/iwa/final.def
 	$(PYTHON) scripts/bump_sources.py $< signoff/iwa.bumps.toml
