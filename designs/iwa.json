@@ -76,8 +76,7 @@
       "+test=overflow_parity",
       "+test=errors_regs",
       "+test=same_line",
-      "+test=counterexamples",
-      "+test=review_cases"
+      "+test=counterexamples"
     ]
   },
   "spec": "doc/interface.rst",

@@ -223,7 +223,7 @@ the plan was made explicit and a directed run now shows each case.
        beats have been written.
        An order-queue entry is ready only with its header, both beats and
        its decision (``iwa_commit_entry``).
-     - Run review_cases, case ``tests/cases/late_second_beat.txt``, for a
+     - Run counterexamples, case ``tests/cases/late_second_beat.txt``, for a
        memory-path and a coherent line with the other port of the pair idle
        and streaming, and with the port's 32 slots filled behind the late
        line.
@@ -241,7 +241,7 @@ the plan was made explicit and a directed run now shows each case.
        there, and is transferred exactly four edges later.
        The egress starts a line only while its credit count is not zero, so
        the revoke still finds the line waiting and it leaves coherent.
-     - Run review_cases, case ``tests/cases/credit_stall_allocation.txt``,
+     - Run counterexamples, case ``tests/cases/credit_stall_allocation.txt``,
        in every slice.
        Fault ``review_revoke_hit_dropped.patch``.
    * - 14
@@ -256,9 +256,11 @@ the plan was made explicit and a directed run now shows each case.
        The filter takes a way as free only with good parity
        (``iwa_slice_filter``), so the set goes coherent until the next core
        reset.
-     - Run review_cases, case ``tests/cases/bad_parity_way_free.txt``, with
+     - Run counterexamples, case ``tests/cases/bad_parity_way_free.txt``, with
        the testbench's filter copy checked way by way against the rule.
        Fault ``review_free_way_ignores_parity.patch``.
 
-``make review-faults`` runs review_cases on each patched copy of the RTL and
-fails unless every fault fails the run.
+The counterexamples run ends with these three cases, since sign-off takes at
+most twelve runs.
+``make review-faults`` runs them alone (test review_cases) on each patched
+copy of the RTL and fails unless every fault fails the run.

@@ -3241,6 +3241,7 @@ module iwa_tb;
     wait (booted);
     if (test_name == "counterexamples") begin
       test_counterexamples();
+      test_review_cases();
       finish_test();
     end
   end
