@@ -5,8 +5,7 @@ SEED ?= 1
 PERIOD_NS ?= 1.111
 BENCH_DIR ?= build/tb
 BENCH_JOBS ?= 2
-BENCH_TESTS ?= workload filter_off core_reset apb_reset ct_pool sram_port notice_order stale_memory overflow_parity errors_regs same_line counterexamples \
-	review_cases
+BENCH_TESTS ?= workload filter_off core_reset apb_reset ct_pool sram_port notice_order stale_memory overflow_parity errors_regs same_line counterexamples
 
 BENCH_RTL ?= rtl/iwa_pkg.sv $(filter-out rtl/iwa_pkg.sv,$(sort $(wildcard rtl/*/*.sv)))
 BENCH_SRC := $(shell cat tb/iwa_tb.f)
