@@ -18,6 +18,7 @@ export MACRO_ROWS_HALO_X = 1.5
 export MACRO_ROWS_HALO_Y = 0.54
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins_commit.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_commit.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/pdn_vias_commit.tcl
 
 # placement
 # At 0.60 the placer filled the middle channel to the target and left the

@@ -33,6 +33,108 @@ if {$corner eq "slow"} {
   } else {
     write_abstract_lef -bloat_factor 0 $lef
   }
+
+  # The block's cuts near its edge become obstructions too. The abstract
+  # has metal alone, and the top's router put V4 cuts into the commit unit's
+  # pins 24 nm from the block's own (33 nm required).
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set margin [expr {round(0.3 * $units)}]
+  set inner [list [expr {[$die xMin] + $margin}] [expr {[$die yMin] + $margin}] \
+    [expr {[$die xMax] - $margin}] [expr {[$die yMax] - $margin}]]
+  set cuts [dict create]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set reach [$wire getBBox]
+    if {[$reach xMin] > [lindex $inner 0] && [$reach yMin] > [lindex $inner 1] &&
+        [$reach xMax] < [lindex $inner 2] && [$reach yMax] < [lindex $inner 3]} {
+      continue
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+        set boxes [[$decoder getTechVia] getBoxes]
+      } elseif {$opcode == $odb::dbWireDecoder_VIA} {
+        set boxes [[$decoder getVia] getBoxes]
+      } else {
+        continue
+      }
+      lassign [$decoder getPoint] x y
+      foreach box $boxes {
+        set layer [$box getTechLayer]
+        if {[$layer getType] ne "CUT"} {
+          continue
+        }
+        set rect [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+          [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        if {[lindex $rect 2] > [lindex $inner 0] && [lindex $rect 3] > [lindex $inner 1] &&
+            [lindex $rect 0] < [lindex $inner 2] && [lindex $rect 1] < [lindex $inner 3]} {
+          continue
+        }
+        dict lappend cuts [$layer getName] [lmap value $rect {format %.3f [expr {double($value) / $units}]}]
+      }
+    }
+    $decoder -delete
+  }
+
+  # The abstract repeats each pin's shape as an obstruction. At the top the
+  # router's check then reads a wire that ends on the pin as meeting another
+  # net's metal (Lef58EolKeepOut), so those copies are dropped.
+  set source [open $lef]
+  set lines [split [read $source] "\n"]
+  close $source
+  set pins [dict create]
+  set section ""
+  foreach line $lines {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      PIN { set section pin }
+      OBS { set section obs }
+      LAYER { set layer [lindex $words 1] }
+      RECT {
+        if {$section eq "pin"} {
+          dict set pins [list $layer {*}[lmap value [lrange $words 1 4] {format %.3f $value}]] 1
+        }
+      }
+    }
+  }
+  set kept {}
+  set section ""
+  set dropped 0
+  foreach line $lines {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      OBS { set section obs }
+      LAYER { set layer [lindex $words 1] }
+      RECT {
+        if {$section eq "obs" && [dict exists $pins [list $layer {*}[lmap value [lrange $words 1 4] {format %.3f $value}]]]} {
+          incr dropped
+          continue
+        }
+      }
+      END {
+        if {$section eq "obs" && [llength $words] == 1} {
+          dict for {name rects} $cuts {
+            lappend kept "    LAYER $name ;"
+            foreach rect [lsort -unique $rects] {
+              lappend kept "     RECT  [join $rect { }] ;"
+            }
+          }
+          set section ""
+        }
+      }
+    }
+    lappend kept $line
+  }
+  set sink [open $lef w]
+  puts -nonewline $sink [join $kept "\n"]
+  close $sink
+  puts "abstract: $dropped pin copies dropped from the obstructions, cuts near the edge on [dict size $cuts] layers"
 }
 
 if {[string index $stage 0] >= 4} {
