@@ -76,7 +76,8 @@ netlist-$(1): $(call flow_results,$(1))/1_2_yosys.v $(MACRO_VIEWS)
 # a change to the layout scripts or settings restarts the level at the floorplan
 $(call flow_results,$(1))/flow_inputs.stamp: $(PROJECT_DIR)/flow/common.mk $(PROJECT_DIR)/flow/$(1)/config.mk \
 		$(wildcard $(addprefix $(PROJECT_DIR)/flow/scripts,/floorplan_util.tcl /fastroute.tcl /scan_*.tcl /*_$(call flow_tag,$(1)).tcl)) \
-		$(call flow_results,$(1))/1_2_yosys.v
+		$(call flow_results,$(1))/1_2_yosys.v \
+		$(if $(filter iwa,$(1)),$(foreach p,$(PARTITIONS),$(FLOW_BUILD)/$(p)/abstract/$(p).lef))
 	rm -f $(call flow_results,$(1))/2_* $(call flow_results,$(1))/3_*
 	touch $$@
 
@@ -172,7 +173,8 @@ $(foreach l,$(FLOW_LEVELS),$(eval $(call level_rules,$(l))))
 
 # partition views for the top, one corner a session, from the routed block
 define abstract_rules
-$(FLOW_BUILD)/$(1)/abstract/$(1).lef: $(call flow_results,$(1))/$(ABSTRACT_STAGE).odb
+$(FLOW_BUILD)/$(1)/abstract/$(1).lef: $(call flow_results,$(1))/$(ABSTRACT_STAGE).odb \
+		$(PROJECT_DIR)/flow/scripts/write_abstract.tcl $(PROJECT_DIR)/tools/abstract_lef.tcl
 	$(call flow_script,$(1),flow/scripts/write_abstract.tcl) CORNERS=slow \
 		ABSTRACT_STAGE=$(ABSTRACT_STAGE) ABSTRACT_DIR=$(FLOW_BUILD)/$(1)/abstract \
 		ABSTRACT_LEF_TCL=$(PROJECT_DIR)/tools/abstract_lef.tcl
