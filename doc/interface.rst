@@ -393,6 +393,12 @@ Addresses from 0x800 are APB-side registers.
      - RW
      - 0
      - APB-side register, cleared only by the APB reset
+   * - 0x804
+     - FORCE_COHERENT
+     - RW
+     - 0
+     - APB-side register of the ECO revision only, cleared only by the APB
+       reset, with one bit per ingress port in bits 3:0
 
 Counters are 32 bits, wrap, and are cleared by the core reset.
 Writes to read-only registers are ignored without an error.
@@ -481,3 +487,80 @@ normally.
 Each reset is synchronized into the other domain for the bridge.
 Each reset must stay asserted for at least two rising edges of its own clock,
 with both clocks running.
+
+ECO revision
+------------
+
+Two functional ECOs change the block after the RTL freeze.
+They are kept as patches of the frozen sources in ``eco/``, and both
+revisions are built: the base revision from ``rtl/`` as frozen, and the ECO
+revision from a copy with every patch applied (``make eco-sources``).
+The base revision has neither change, and the sections above describe it
+except where this section says otherwise.
+The testbench checks the ECO revision with every run (``make eco-bench``),
+and its counterexamples run ends with the ECO cases, which the run eco_cases
+also takes alone.
+``make eco-bench-faults`` runs eco_cases with each ECO left out, where it
+must fail.
+
+Set allocation rule
+~~~~~~~~~~~~~~~~~~~
+
+In the ECO revision an allocation notice accepted at edge a also sends
+coherent every write of the same slice and set whose decision is registered
+at exactly edge a + 4, whatever its tag.
+Decisions registered at a + 3 or earlier, or at a + 5 or later, are not
+affected by it, apart from the notice visibility contract for the notice's
+own line.
+Evictions, and allocations to other sets or slices, have no such effect.
+The rule covers a later stepping of the home agent, which posts its
+notices one cycle later.
+
+A write to an idle slice is decided five edges after its first beat is
+accepted, so the rule takes the write accepted at a - 1.
+Run eco_cases moves the write from a - 4 to a + 2 in every slice and finds
+it coherent at a - 1 only.
+
+FORCE_COHERENT
+~~~~~~~~~~~~~~
+
+FORCE_COHERENT (0x804) is an APB-side register.
+In the base revision 0x804 is not in the map.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Access
+     - Reset
+     - Description
+   * - 3:0
+     - force_coherent
+     - RW
+     - 0
+     - bit P sends every write of ingress port P coherent, as force_coherent
+       in its header would
+   * - 31:4
+     -
+     - RO
+     - 0
+     - reserved, read as 0
+
+Each bit passes a two-flop synchronizer into ``clk`` and is taken with the
+header of each write, at the edge at which the first beat is accepted.
+Let k be the last rising edge of ``clk`` before the rising edge of
+``apb_clk`` at which the register is written, one before the edge that
+completes the transfer.
+A write accepted at edge k + 3 or later takes the new value of its port's
+bit, and one accepted at k + 2 or earlier the old value.
+This is 2 to 3 cycles after the register write, and with an idle slice the
+first forced decision is registered at k + 8.
+Run eco_cases measured the change at k + 3 for every bit that it set or
+cleared.
+
+The core reset keeps FORCE_COHERENT.
+It clears the synchronizer, which takes the register's value again two
+edges after the reset, long before initialization is done.
+The APB reset clears FORCE_COHERENT.
+Writes of FORCE_COHERENT leave SCRATCH unchanged.

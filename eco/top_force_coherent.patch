@@ -37,7 +37,7 @@
    // top chains, stitched at scan insertion
 --- a/rtl/top/iwa_apb_registers.sv
 +++ b/rtl/top/iwa_apb_registers.sv
-@@ -5,15 +5,19 @@
+@@ -5,22 +5,34 @@
    input  logic        write,
    input  logic [31:0] write_data,
    output logic        hit,
@@ -60,7 +60,10 @@
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -23,4 +27,12 @@
+       scratch_q <= '0;
+-    end else if (write && hit) begin
++    end else if (write && address == SCRATCH) begin
+       scratch_q <= write_data;
      end
    end
  
