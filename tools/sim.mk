@@ -119,3 +119,60 @@ commit-bench-faults:
 	    echo "$$name: the run did not reach a check"; tail -5 $$dir/sim.log; failed=1; \
 	  else echo "$$name: caught"; fi; \
 	done; exit $$failed
+
+# The ECO revision: every run on the copy that eco-sources patches, with
+# logs in $(BENCH_DIR)/eco/logs. Its counterexamples run ends with the ECO
+# cases, which eco_cases also runs alone.
+ECO_BENCH_PATCH ?= eco/bench_eco.patch
+ECO_BENCH_TESTS ?= $(BENCH_TESTS)
+
+# file list of a patched copy of rtl and tb: $(call eco_file_list,COPY,LIST)
+eco_file_list = { echo $(1)/rtl/iwa_pkg.sv; ls $(1)/rtl/*/*.sv | LC_ALL=C sort; sed "s|^|$(1)/|" $(1)/tb/iwa_tb.f; \
+	printf -- '-v %s\n' $(BENCH_CELLS); } > $(2)
+
+.PHONY: eco-bench eco-bench-faults
+eco-bench: eco-sources
+	@grep -qx '$(ECO_BENCH_PATCH)' $(ECO_BUILD)/src/applied.txt || { echo "$(ECO_BENCH_PATCH) is not applied in $(ECO_BUILD)/src"; exit 1; }
+	@mkdir -p $(BENCH_DIR)/eco/logs
+	@$(call eco_file_list,$(ECO_BUILD)/src,$(BENCH_DIR)/eco/files.f)
+	@failed=0; for t in $(ECO_BENCH_TESTS); do \
+	  log=$(BENCH_DIR)/eco/logs/$$t.sim.log; start=$$(date +%s.%N); \
+	  poppy sim -f $(BENCH_DIR)/eco/files.f --top iwa_tb --timescale 1ns/1ps --threads 1 --build-threads $(BENCH_JOBS) \
+	    --cache $(BENCH_DIR)/eco/poppy +test=$$t +seed=$(SEED) +period_ns=$(PERIOD_NS) > $$log 2>&1 \
+	    && grep -q '^BENCH PASS' $$log && verdict=pass || { verdict=FAIL; failed=1; }; \
+	  end=$$(date +%s.%N); \
+	  printf '%-16s %s %6.2f s\n' $$t $$verdict $$(echo "$$end - $$start" | bc); \
+	  if [ $$verdict = FAIL ]; then grep -m 3 '^BENCH FAIL' $$log | cut -c 1-200 | sed 's/^/  /'; fi; \
+	done; exit $$failed
+
+# With one RTL patch of eco/ left out, and the testbench patch and the other
+# RTL patches applied, eco_cases must fail a check of that patch's scenario.
+ECO_RTL_PATCHES = $(filter-out eco/bench_%.patch $(ECO_BENCH_PATCH),$(sort $(wildcard eco/*.patch)))
+ECO_SCENARIOS ?= slice_recent_allocation:eco_recent_allocation top_force_coherent:eco_force_coherent
+
+eco-bench-faults:
+	@test -f $(ECO_BENCH_PATCH) || { echo "$(ECO_BENCH_PATCH) is missing"; exit 1; }
+	@test -n "$(ECO_RTL_PATCHES)" || { echo "no RTL patch in eco/"; exit 1; }
+	@failed=0; for left in $(ECO_RTL_PATCHES); do \
+	  name=$$(basename $$left .patch); dir=$(BENCH_DIR)/eco/faults/$$name; \
+	  scenario=$$(printf '%s\n' $(ECO_SCENARIOS) | sed -n "s/^$$name://p"); \
+	  if [ -z "$$scenario" ]; then echo "$$name: no eco_cases scenario is named for it"; failed=1; continue; fi; \
+	  rm -rf $$dir; mkdir -p $$dir; cp -r rtl tb $$dir/; applied=1; \
+	  for patch in $(ECO_BENCH_PATCH) $(ECO_RTL_PATCHES); do \
+	    [ $$patch = $$left ] && continue; \
+	    patch -s -t -p1 -d $$dir < $$patch >> $$dir/patch.log 2>&1 || { echo "$$name left out: $$patch did not apply"; applied=0; break; }; \
+	  done; \
+	  if [ $$applied = 0 ]; then failed=1; continue; fi; \
+	  $(call eco_file_list,$$dir,$$dir/files.f); \
+	  poppy sim -f $$dir/files.f --top iwa_tb --timescale 1ns/1ps --threads 1 --build-threads $(BENCH_JOBS) \
+	    --cache $$dir/poppy +test=eco_cases +seed=$(SEED) +period_ns=$(PERIOD_NS) > $$dir/sim.log 2>&1; \
+	  if grep -q '^BENCH PASS' $$dir/sim.log; then \
+	    echo "$$name left out: the eco_cases run passed"; failed=1; \
+	  elif ! grep -q "scenario $$scenario\$$" $$dir/sim.log; then \
+	    echo "$$name left out: the run did not reach scenario $$scenario"; tail -5 $$dir/sim.log; failed=1; \
+	  elif ! grep -q "^BENCH FAIL.* $$scenario: " $$dir/sim.log; then \
+	    echo "$$name left out: no check of scenario $$scenario failed"; grep -m 3 '^BENCH FAIL' $$dir/sim.log | cut -c 1-200; failed=1; \
+	  else \
+	    echo "$$name left out: caught"; grep -m 3 "^BENCH FAIL.* $$scenario: " $$dir/sim.log | cut -c 1-200 | sed 's/^/  /'; \
+	  fi; \
+	done; exit $$failed
