@@ -82,39 +82,74 @@ if {$corner eq "slow"} {
     $decoder -delete
   }
 
-  # The abstract repeats each pin's shape as an obstruction. At the top the
-  # router's check then reads a wire that ends on the pin as meeting another
-  # net's metal (Lef58EolKeepOut), so those copies are dropped.
+  # The abstract writes each pin's own metal near the edge as obstruction
+  # too: a copy of the pin and the block's wire that leaves it. The router's
+  # check at the top then reads a wire that ends on the pin as meeting
+  # another net's metal (Lef58EolKeepOut). Metal that overlaps or abuts a pin
+  # on its layer can only be that pin's net, so it joins the pin.
   set source [open $lef]
   set lines [split [read $source] "\n"]
   close $source
-  set pins [dict create]
+
+  # pin shapes, binned by layer and micron
+  set bins [dict create]
   set section ""
   foreach line $lines {
     set words [regexp -all -inline {\S+} $line]
     switch -- [lindex $words 0] {
-      PIN { set section pin }
+      PIN {
+        set section pin
+        set pin [lindex $words 1]
+      }
       OBS { set section obs }
       LAYER { set layer [lindex $words 1] }
       RECT {
         if {$section eq "pin"} {
-          dict set pins [list $layer {*}[lmap value [lrange $words 1 4] {format %.3f $value}]] 1
+          lassign [lrange $words 1 4] x0 y0 x1 y1
+          for {set i [expr {int($x0)}]} {$i <= int($x1)} {incr i} {
+            for {set j [expr {int($y0)}]} {$j <= int($y1)} {incr j} {
+              dict lappend bins "$layer $i $j" [list $pin $x0 $y0 $x1 $y1]
+            }
+          }
         }
       }
     }
   }
+
+  # obstructions that belong to a pin
+  set joined [dict create]
+  set moved 0
   set kept {}
   set section ""
-  set dropped 0
   foreach line $lines {
     set words [regexp -all -inline {\S+} $line]
     switch -- [lindex $words 0] {
       OBS { set section obs }
       LAYER { set layer [lindex $words 1] }
       RECT {
-        if {$section eq "obs" && [dict exists $pins [list $layer {*}[lmap value [lrange $words 1 4] {format %.3f $value}]]]} {
-          incr dropped
-          continue
+        lassign [lrange $words 1 4] x0 y0 x1 y1
+        if {$section eq "obs" && ($x1 - $x0) * ($y1 - $y0) < 1.0} {
+          set owner ""
+          for {set i [expr {int($x0)}]} {$i <= int($x1) && $owner eq ""} {incr i} {
+            for {set j [expr {int($y0)}]} {$j <= int($y1) && $owner eq ""} {incr j} {
+              if {![dict exists $bins "$layer $i $j"]} {
+                continue
+              }
+              foreach shape [dict get $bins "$layer $i $j"] {
+                lassign $shape name px0 py0 px1 py1
+                if {($x0 <= $px1 && $px0 <= $x1 && $y0 < $py1 && $py0 < $y1) ||
+                    ($x0 < $px1 && $px0 < $x1 && $y0 <= $py1 && $py0 <= $y1)} {
+                  set owner $name
+                  break
+                }
+              }
+            }
+          }
+          if {$owner ne ""} {
+            dict lappend joined $owner [list $layer $x0 $y0 $x1 $y1]
+            incr moved
+            continue
+          }
         }
       }
       END {
@@ -131,10 +166,30 @@ if {$corner eq "slow"} {
     }
     lappend kept $line
   }
+
+  # joined metal into each pin's port
+  set result {}
+  set pin ""
+  foreach line $kept {
+    set words [regexp -all -inline {\S+} $line]
+    if {[lindex $words 0] eq "PIN"} {
+      set pin [lindex $words 1]
+    } elseif {[lindex $words 0] eq "END" && [llength $words] == 1 && [dict exists $joined $pin]} {
+      foreach shape [dict get $joined $pin] {
+        lassign $shape layer x0 y0 x1 y1
+        lappend result "      LAYER $layer ;" "        RECT  $x0 $y0 $x1 $y1 ;"
+      }
+      dict unset joined $pin
+    }
+    lappend result $line
+  }
+  if {[dict size $joined] > 0} {
+    utl::error FLW 941 "abstract: no port found for pins [dict keys $joined]"
+  }
   set sink [open $lef w]
-  puts -nonewline $sink [join $kept "\n"]
+  puts -nonewline $sink [join $result "\n"]
   close $sink
-  puts "abstract: $dropped pin copies dropped from the obstructions, cuts near the edge on [dict size $cuts] layers"
+  puts "abstract: $moved obstruction shapes joined their pins, cuts near the edge on [dict size $cuts] layers"
 }
 
 if {[string index $stage 0] >= 4} {
