@@ -48,8 +48,34 @@ foreach name $ports {
     set load [lindex $loads 0]
     set inst [$load getInst]
   }
+  # A header pin also feeds the header queue, so its pin register is found
+  # among all the loads behind its buffers, and only the register moves.
   if {![string match SDF* [[$inst getMaster] getName]] || [[$load getMTerm] getName] ne "D"} {
-    continue
+    set buffers {}
+    set inst NULL
+    set nets [list $net]
+    while {[llength $nets] > 0 && $inst eq "NULL"} {
+      set next {}
+      foreach fanout $nets {
+        foreach iterm [$fanout getITerms] {
+          if {![$iterm isInputSignal]} {
+            continue
+          }
+          set candidate [$iterm getInst]
+          set master [[$candidate getMaster] getName]
+          if {[regexp {^(BUF|HB)} $master]} {
+            lappend next [[$candidate findITerm Y] getNet]
+          } elseif {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "D"
+                    && [string match {*u_ingress.pin_*} [$candidate getName]]} {
+            set inst $candidate
+          }
+        }
+      }
+      set nets $next
+    }
+    if {$inst eq "NULL"} {
+      continue
+    }
   }
   set row [expr {2 + ($k * 7) % $rows}]
   set width [microns [[$inst getMaster] getWidth]]
