@@ -34,13 +34,14 @@ if {$corner eq "slow"} {
     write_abstract_lef -bloat_factor 0 $lef
   }
 
-  # The block's cuts near its edge become obstructions too. The abstract
-  # has metal alone, and the top's router put V4 cuts into the commit unit's
-  # pins 24 nm from the block's own (33 nm required).
+  # The block's cuts within the band of exact shapes become obstructions
+  # too. The abstract has metal alone, and the top's router put V4 cuts into
+  # the partitions' pins and pin wires 24 nm from the block's own (33 nm
+  # required), up to 0.6 um inside the edge.
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
-  set margin [expr {round(0.3 * $units)}]
+  set margin [expr {round(1.0 * $units)}]
   set inner [list [expr {[$die xMin] + $margin}] [expr {[$die yMin] + $margin}] \
     [expr {[$die xMax] - $margin}] [expr {[$die yMax] - $margin}]]
   set cuts [dict create]
