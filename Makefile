@@ -15,7 +15,8 @@ export FLOW_HOME
 .DELETE_ON_ERROR:
 .SECONDARY:
 .PHONY: FORCE all synth bench equiv-slice early ci signoff bump-sources $(CI_STEPS) \
-	$(foreach level,$(LEVELS),synth-$(level) early-$(level) signoff-$(level))
+	$(foreach level,$(LEVELS),synth-$(level) early-$(level) signoff-$(level)) \
+	$(foreach level,$(ECO_SIGNOFF_LEVELS),signoff-eco-$(level))
 FORCE:
 
 all: synth
@@ -85,12 +86,23 @@ signoff:
 	@status=0; for level in $(LEVELS); do \
 		$(MAKE) --no-print-directory signoff-$$level || status=1; \
 	done; \
+	for level in $(ECO_SIGNOFF_LEVELS); do \
+		$(MAKE) --no-print-directory signoff-eco-$$level || status=1; \
+	done; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 
 $(foreach level,$(LEVELS),signoff-$(level)): signoff-%:
 	$(MAKE) --no-print-directory synth-$* final-$*
 	$(SIGNOFF) run signoff/$*.toml
+
+# The ECO revision of each level that an ECO touches, on its base's routed
+# database; the commit unit is the same in both revisions.
+ECO_SIGNOFF_LEVELS := iwa_slice iwa
+
+$(foreach level,$(ECO_SIGNOFF_LEVELS),signoff-eco-$(level)): signoff-eco-%:
+	$(MAKE) --no-print-directory eco-$* eco-moved-$*
+	$(SIGNOFF) run signoff/$*.toml -D revision=eco
 
 # The revision with both ECOs: a copy of the RTL and testbench with every
 # patch of eco/ applied, in name order. The frozen sources stay as they are.

@@ -1,10 +1,7 @@
-include = "signoff/iwa_slice.limits.toml"
-design = "designs/iwa_slice.json"
+include = ["signoff/iwa_slice.limits.toml", "signoff/iwa_slice.$revision.toml"]
 
-[files]
-synth = "build/synth/iwa_slice/netlist.v"
-def = "build/flow/iwa_slice/final.def"
-gds = "build/flow/iwa_slice/final.gds"
+[vars]
+revision = "base"
 
 [[mode]]
 name = "func"
