@@ -1903,6 +1903,48 @@ module iwa_tb;
     drain();
   endtask
 
+  // allocations waiting in the notice queue behind lookups, looked up
+  task automatic waiting_allocations(int slice);
+    localparam int STREAM = 40;
+    localparam int WAITING = 4;
+    logic [39:0] waiting [2][WAITING];
+
+    cpl_lat_max = 4;
+    for (int round = 0; round < 4; round++) begin
+      int half = round % 2;
+      longint base = cycle + 10;
+
+      // Forced writes keep the lookups coming without taking tracker entries, and four
+      // allocations stay below the urgent level, so they wait until the stream ends.
+      for (int k = 0; k < STREAM; k++) begin
+        for (int p = 1; p < NUM_PORTS; p++) stim.push_write(p, stim.fresh_line(slice), 1'b1, 0, 0, base);
+      end
+      for (int k = 0; k < WAITING; k++) begin
+        if (round < 2) waiting[half][k] = stim.fresh_line(slice);
+        else waiting[half][k][39:2] = ~waiting[half][k][39:2];
+        stim.push_notice(1'b1, waiting[half][k], 0, base + 16);
+        stim.push_write(0, waiting[half][k], 1'b0, 0, 0, base + 28, 1'b1);
+      end
+      wait_ingress_taken();
+      drain();
+      for (int k = 0; k < WAITING; k++) begin
+        int i = write_from(waiting[half][k], 0);
+        if (i < 0 || writes[i].t_egress < 0 || writes[i].trk[5:0] >= TRACKER_BASE)
+          fail($sformatf("write to line %h, whose allocation waited in the notice queue of slice %0d, did not leave coherent%s",
+                         waiting[half][k], slice, (i < 0) ? "" : {": ", describe(i)}));
+      end
+
+      // Two rounds fill the eight queue entries once, and the eight evictions bring the
+      // write pointer back, so rounds 2 and 3 put the same lines, inverted, in the same entries.
+      if (half == 1) begin
+        for (int k = 0; k < 2 * WAITING; k++) stim.push_notice(1'b0, waiting[k / WAITING][k % WAITING]);
+        wait_notices_taken();
+        drain();
+      end
+    end
+    cpl_lat_max = 32;
+  endtask
+
   task automatic test_sram_port();
     logic [39:0] burst [$];
     real worst;
@@ -1928,6 +1970,8 @@ module iwa_tb;
 
     // ports served in turn
     for (int slice = 0; slice < NUM_SLICES; slice++) shared_slice(slice);
+
+    waiting_allocations(2);
   endtask
 
   // lookups and notices to one set
@@ -2065,6 +2109,58 @@ module iwa_tb;
     wait_ingress_taken();
   endtask
 
+  // line slots a port has taken since the core reset, in order
+  function automatic int slots_taken(int port);
+    int count = 0;
+    for (int i = judge_from; i < writes.size(); i++) begin
+      if (writes[i].port == port && writes[i].t_second >= 0) count++;
+    end
+    return count;
+  endfunction
+
+  // a revoke from every tracker entry, with every port, slot bit and line bit both ways
+  task automatic revoke_every_entry();
+    int first_slot [6] = '{0, 1, 2, 4, 8, 16};
+    int round_port [6] = '{0, 3, 1, 2, 0, 3};
+    logic [39:0] held [TRACKER_ENTRIES];
+
+    foreach (first_slot[r]) begin
+      int s = r % NUM_SLICES;
+      int p = round_port[r];
+      int e = p / 2;
+      int fillers = (p == 2 * e) ? EGRESS_CREDITS : 0;
+      int pad = ((first_slot[r] - slots_taken(p) - fillers) % LINE_SLOTS + LINE_SLOTS) % LINE_SLOTS;
+
+      // Slots are taken in order, so padding the port puts slot first_slot[r] + k in entry k,
+      // and rounds that differ in one bit of first_slot flip that bit of every entry's slot.
+      for (int k = 0; k < pad; k++) stim.push_write(p, stim.fresh_line((s + 1) % NUM_SLICES), 1'b1);
+      drain();
+      use_up_credits(e);
+
+      // held memory writes fill the entries from the lowest, with the lines inverted in odd rounds
+      for (int k = 0; k < TRACKER_ENTRIES; k++) begin
+        if (r % 2 == 0) held[k] = stim.fresh_line(s);
+        else held[k] = {~held[k][39:2], 2'(s)};
+        stim.push_write(p, held[k], 1'b0, 0, 0, 0, 1'b1);
+      end
+      wait_ingress_taken();
+      wait_cycles(30);
+      foreach (held[k]) stim.push_notice(1'b1, held[k]);
+      wait_notices_taken();
+      wait_cycles(20);
+      credit_hold[e] = 1'b0;
+      wait_left(held[TRACKER_ENTRIES - 1]);
+      foreach (held[k]) begin
+        int i = write_from(held[k], p);
+        if (i < 0 || writes[i].t_egress < 0 || !writes[i].coherent || writes[i].trk[5:0] < TRACKER_BASE)
+          fail($sformatf("memory write %0d of %0d held in slice %0d was not revoked by the allocation of its line%s",
+                         k, TRACKER_ENTRIES, s, (i < 0) ? "" : {": ", describe(i)}));
+      end
+      foreach (held[k]) stim.push_notice(1'b0, held[k]);
+      drain();
+    end
+  endtask
+
   // stale memory decisions
   task automatic test_stale_memory();
     logic [39:0] held_lines [NUM_SLICES];
@@ -2129,6 +2225,8 @@ module iwa_tb;
       end
     end
     drain();
+
+    revoke_every_entry();
 
     // memory writes held while coherent lines leave the other egress port
     use_up_credits(1);
