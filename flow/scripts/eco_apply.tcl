@@ -8,6 +8,13 @@ proc plain {name} {
   return [string map {\\ ""} $name]
 }
 
+# The base database holds bus brackets escaped, as read from the netlist, and
+# the DEF, Verilog and SPEF writers pass names on as held. New cells and nets
+# take the same form, so that the three files agree on them.
+proc stored {name} {
+  return [string map {[ \\[ ] \\]} [plain $name]]
+}
+
 # base cells and their places, kept for the checks at the end
 set base_places [dict create]
 foreach inst [$block getInsts] {
@@ -90,7 +97,7 @@ proc resolve {reference} {
   switch $kind {
     new {
       if {![dict exists $::new_nets $name]} {
-        set net [odb::dbNet_create $::block $name]
+        set net [odb::dbNet_create $::block [stored $name]]
         if {$net eq "NULL"} {
           utl::error FLW 962 "net $name exists already"
         }
@@ -156,7 +163,7 @@ foreach record $records {
       if {$master eq "NULL"} {
         utl::error FLW 966 "no master $master_name"
       }
-      lappend new_insts [odb::dbInst_create $block $master $name]
+      lappend new_insts [odb::dbInst_create $block $master [stored $name]]
     }
     flop {
       # plain flops become scan flops of the same edge, drive and Vt
@@ -168,7 +175,7 @@ foreach record $records {
       if {$master eq "NULL"} {
         utl::error FLW 966 "no master $master_name"
       }
-      set inst [odb::dbInst_create $block $master $name]
+      set inst [odb::dbInst_create $block $master [stored $name]]
       lappend new_insts $inst
       lappend new_flops $inst
     }
@@ -182,7 +189,7 @@ foreach record $records {
       set iterm [find_iterm [lindex $driver 1] [lindex $driver 2]]
       set net [$iterm getNet]
       set name [lindex $replacement 1]
-      set prior [odb::dbNet_create $block ${name}_prior]
+      set prior [odb::dbNet_create $block [stored ${name}_prior]]
       $iterm disconnect
       $iterm connect $prior
       foreach load [scan_loads $net] {
@@ -477,6 +484,21 @@ if {[catch {detailed_route {*}$route_args} message]} {
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
+
+# names in the base's form
+foreach inst $new_insts {
+  if {[$inst getName] ne [stored [$inst getName]]} {
+    utl::error FLW 981 "new cell [$inst getName] is not named as the base's cells are"
+  }
+}
+foreach net $touched_nets {
+  if {[catch {$net getName} name] || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  if {$name ne [stored $name]} {
+    utl::error FLW 981 "net $name is not named as the base's nets are"
+  }
+}
 
 # the frozen parts
 set moved 0
