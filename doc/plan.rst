@@ -723,6 +723,9 @@ via stacks.
 It crosses the commit unit on M7.
 Partition abstracts carry the exact shapes of pins and straps, with no layer
 blocked whole, so the top keeps the free tracks above them.
+Within 1 um of a partition's edge they carry every shape exactly, its cuts
+included, and the block's own metal that overlaps or abuts a pin is part of
+that pin, so that the top's wires may end anywhere on it.
 
 About 1,000 eastbound wires (the data and headers of ports 0 to 2, 3 x 333)
 run on M6 over the slices, where 204.1 um holds about 3,190 M6 tracks, so

@@ -251,3 +251,43 @@ A record of each run that decided something is named in the last column.
      - partitions counted as macros
      - ``route-06.rst``
 
+   * - route-07
+     - iwa_commit
+     - GDS, SIGNOFF PASS
+     - +42.4 at sign-off
+     - 0
+     - +3.8 at sign-off
+     - 6
+     - 0
+     - 8,114
+     - ``route-07.rst``
+   * - route-07
+     - iwa
+     - GDS, SIGNOFF PASS
+     - +33.9 at sign-off
+     - 0
+     - +6.3 at sign-off
+     - 60
+     - 0
+     - partitions counted as macros
+     - ``route-07.rst``
+   * - eco-01
+     - iwa_slice-eco
+     - GDS, SIGNOFF FAIL (mutants, parasitics, power, ir)
+     - +65.5 at sign-off
+     - 0
+     - +10.4 at sign-off
+     - not rerouted globally
+     - 0
+     - 3,005
+     - ``eco-01.rst``
+   * - eco-01
+     - iwa-eco
+     - GDS, partial sign-off
+     - +8.6 at sign-off
+     - 0
+     - +6.7 at sign-off
+     - not rerouted globally
+     - 0
+     - partitions counted as macros
+     - ``eco-01.rst``

@@ -2,34 +2,34 @@ name,figure,value
 iwa,bench_workload_end_ns,3054.7
 iwa,bench_workload_start_ns,1057.1
 iwa,bench_write_interval_cycles,2
-iwa,cell_area_um2,4586.31
+iwa,cell_area_um2,4553.74
 iwa,core_area_um2,103477
 iwa,die_area_um2,103749
 iwa,excepted_endpoints,470
 iwa,exceptions,7
-iwa,hold_slack_ns,0.006794
+iwa,hold_slack_ns,0.00625
 iwa,max_delays_ns,1
 iwa,period_ns,1.111
-iwa,power_mw,275.887
-iwa,setup_slack_ns,0.053865
+iwa,power_mw,275.463
+iwa,setup_slack_ns,0.03387
 iwa,synth_cells,12101
 iwa,timed_endpoints,23700
-iwa,wire_length_um,486182
+iwa,wire_length_um,492747
 iwa_commit,bench_workload_end_ns,3054.7
 iwa_commit,bench_workload_start_ns,1057.1
 iwa_commit,bench_write_interval_cycles,2
-iwa_commit,cell_area_um2,8233.97
+iwa_commit,cell_area_um2,8113.71
 iwa_commit,core_area_um2,26435.8
 iwa_commit,die_area_um2,26718.5
 iwa_commit,excepted_endpoints,0
 iwa_commit,exceptions,1
-iwa_commit,hold_slack_ns,0.00087
+iwa_commit,hold_slack_ns,0.00384
 iwa_commit,period_ns,1.111
-iwa_commit,power_mw,159.677
-iwa_commit,setup_slack_ns,0.053917
+iwa_commit,power_mw,159.37
+iwa_commit,setup_slack_ns,0.042449
 iwa_commit,synth_cells,32887
 iwa_commit,timed_endpoints,59572
-iwa_commit,wire_length_um,598367
+iwa_commit,wire_length_um,600839
 iwa_slice,bench_workload_end_ns,3054.7
 iwa_slice,bench_workload_start_ns,1057.1
 iwa_slice,bench_write_interval_cycles,2
@@ -45,3 +45,17 @@ iwa_slice,setup_slack_ns,0.067534
 iwa_slice,synth_cells,16277
 iwa_slice,timed_endpoints,18390
 iwa_slice,wire_length_um,125096
+iwa_slice-eco,bench_workload_end_ns,3054.7
+iwa_slice-eco,bench_workload_start_ns,1057.1
+iwa_slice-eco,bench_write_interval_cycles,2
+iwa_slice-eco,cell_area_um2,3005
+iwa_slice-eco,core_area_um2,12738
+iwa_slice-eco,die_area_um2,12874.3
+iwa_slice-eco,excepted_endpoints,0
+iwa_slice-eco,exceptions,1
+iwa_slice-eco,hold_slack_ns,0.01039
+iwa_slice-eco,period_ns,1.111
+iwa_slice-eco,setup_slack_ns,0.065493
+iwa_slice-eco,synth_cells,15535
+iwa_slice-eco,timed_endpoints,18426
+iwa_slice-eco,wire_length_um,125388
