@@ -103,3 +103,13 @@ takes each hardened block's power from its own run, and the slice's ECO
 run that stood then had no power figure (276 - 4 x 24.1 = 179 mW).
 They are not a result until the slice's ECO revision has a whole run with
 power.
+
+The slice's second whole run
+----------------------------
+
+On the second build and the extended testbench, the slice's ECO revision
+passes its whole run (``signoff run signoff/iwa_slice.toml -D
+revision=eco``): SIGNOFF PASS, 28 checks, setup +64.9 ps, hold +10.4 ps,
+shift setup +2,311 ps, IR 0.13%, 24.1 mW, mutants 30 of 30 and 20 of 20 in
+control, 23 cells added and none moved, no DRC marker beyond the stock
+classes.

@@ -273,8 +273,8 @@ A record of each run that decided something is named in the last column.
      - ``route-07.rst``
    * - eco-01
      - iwa_slice-eco
-     - GDS, SIGNOFF FAIL (mutants, parasitics, power, ir)
-     - +65.5 at sign-off
+     - GDS, SIGNOFF PASS (first build: FAIL on mutants, parasitics, power, ir)
+     - +64.9 at sign-off
      - 0
      - +10.4 at sign-off
      - not rerouted globally

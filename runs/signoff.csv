@@ -55,7 +55,8 @@ iwa_slice-eco,excepted_endpoints,0
 iwa_slice-eco,exceptions,1
 iwa_slice-eco,hold_slack_ns,0.01039
 iwa_slice-eco,period_ns,1.111
-iwa_slice-eco,setup_slack_ns,0.065493
+iwa_slice-eco,power_mw,24.0994
+iwa_slice-eco,setup_slack_ns,0.064876
 iwa_slice-eco,synth_cells,15535
 iwa_slice-eco,timed_endpoints,18426
 iwa_slice-eco,wire_length_um,125388
