@@ -113,3 +113,22 @@ revision=eco``): SIGNOFF PASS, 28 checks, setup +64.9 ps, hold +10.4 ps,
 shift setup +2,311 ps, IR 0.13%, 24.1 mW, mutants 30 of 30 and 20 of 20 in
 control, 23 cells added and none moved, no DRC marker beyond the stock
 classes.
+
+The top's partial run
+---------------------
+
+The top's ECO revision then had every check but antenna, drc and lvs
+(``--only``, with the slice's ECO run standing): 27 pass and clocks fails.
+
+.. code-block:: text
+
+   fail slew/func/TT: 61.507 ps (at most 60), u_force_sync.stage1[2]$_SDFF_PP0_/CLK; 3 of 4365 pins over
+
+The stage put the synchronizer's new flops on the nearest leaf net of the
+clock tree, and the added load takes that leaf's slew 1.5 ps over the limit
+at three pins.
+The next build must spread them over leaves with room, or take a leaf with
+less load, since the tree itself stays frozen.
+Power (275.5 mW) and IR drop (1.64%) in this run count the slices with
+their ECO run's power.
+DRC and LVS were not run on the top's ECO revision.

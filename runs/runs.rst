@@ -283,7 +283,7 @@ A record of each run that decided something is named in the last column.
      - ``eco-01.rst``
    * - eco-01
      - iwa-eco
-     - GDS, partial sign-off
+     - GDS, partial sign-off, clocks fail (slew)
      - +8.6 at sign-off
      - 0
      - +6.7 at sign-off
