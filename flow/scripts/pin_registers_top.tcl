@@ -158,6 +158,80 @@ foreach name [ports_matching upd_ready] {
   utl::info FLW 943 "[$inst getName] placed beside $name"
 }
 
+# The channel stage of ports 0 to 2 goes into the channel east of the slice
+# below the port's pins, level with the commit unit's pin that it drives.
+# Left to the placer, port 1's stage gathered at the top of the channel
+# east of slice 2, and its 330 wires ran along the north channel to that
+# corner, where the global router ran short of horizontal tracks.
+set commit [$block findInst u_commit]
+set row_base [microns [lindex [[lindex [$block getRows] 0] getOrigin] 1]]
+foreach row [$block getRows] {
+  set row_base [expr {min($row_base, [microns [lindex [$row getOrigin] 1]])}]
+}
+set stage_count 0
+for {set p 0} {$p < 3} {incr p} {
+  set west [[$block findInst u_slice$p] getBBox]
+  set east [[$block findInst u_slice[expr {$p + 1}]] getBBox]
+  # clear of the partitions' 1 um halo
+  set left [expr {[microns [$west xMax]] + 1.5}]
+  set right [expr {[microns [$east xMin]] - 1.5}]
+  set next_x [dict create]
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[string first "g_port\[$p\].u_ingress.channel_" $name] != 0
+        || ![string match SDF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    # through the inverter and any buffers that timing-driven placement
+    # left on the path to the commit unit's pin
+    set pin_y ""
+    set frontier [list $inst]
+    for {set depth 0} {$depth < 12 && $pin_y eq "" && [llength $frontier] > 0} {incr depth} {
+      set next {}
+      foreach cell $frontier {
+        foreach output [$cell getITerms] {
+          if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+            continue
+          }
+          foreach iterm [[$output getNet] getITerms] {
+            if {[$iterm getInst] eq $commit} {
+              set pin_y [microns [lindex [$iterm getAvgXY] 2]]
+            } elseif {[$iterm isInputSignal]
+                      && [regexp {^(INV|BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+              lappend next [$iterm getInst]
+            }
+          }
+        }
+      }
+      set frontier $next
+    }
+    if {$pin_y eq ""} {
+      continue
+    }
+    set row [expr {int(($pin_y - $row_base) / $row_height)}]
+    set width [microns [[$inst getMaster] getWidth]]
+    set x [expr {[dict exists $next_x $row] ? [dict get $next_x $row] : $left}]
+    if {$x + $width > $right} {
+      # a full row spills into the rows above and below
+      foreach step {1 -1 2 -2 3 -3} {
+        set other [expr {$row + $step}]
+        set x [expr {[dict exists $next_x $other] ? [dict get $next_x $other] : $left}]
+        if {$x + $width <= $right} {
+          set row $other
+          break
+        }
+      }
+    }
+    dict set next_x $row [expr {$x + $width}]
+    $inst setLocation [dbu $x] [dbu [expr {$row_base + $row * $row_height}]]
+    $inst setPlacementStatus LOCKED
+    lappend moved $inst
+    dict set target $inst [$inst getLocation]
+    incr stage_count
+  }
+}
+utl::info FLW 944 "$stage_count channel stage registers placed level with their commit unit pins"
+
 # the rest of the placement makes room around them
 global_placement -incremental -density $::env(PLACE_DENSITY) -routability_driven -timing_driven
 foreach inst $moved {
