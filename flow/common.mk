@@ -67,3 +67,10 @@ export MIN_CLK_ROUTING_LAYER = M4
 # the platform's 25% off every layer, with LAYER_ADJUSTMENTS of a level on top
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_repair.tcl
+
+# ECO stage
+# Sign-off holds register clock pins to 60 ps at the typical corner. The
+# stage reads the slow corner on placement estimates, which read 141 ps where
+# the extracted typical slew was 61.5 ps, so a leaf takes a new flop only while
+# its estimate stays under 45 ps.
+export ECO_CLOCK_SLEW = 45

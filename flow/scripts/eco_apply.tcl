@@ -150,6 +150,7 @@ set new_nets [dict create]
 set touched_nets {}
 set new_insts {}
 set new_flops {}
+set flop_clock [dict create]
 set peers [dict create]
 set removals {}
 set source [open $::env(ECO_PATCH)]
@@ -178,6 +179,7 @@ foreach record $records {
       set inst [odb::dbInst_create $block $master [stored $name]]
       lappend new_insts $inst
       lappend new_flops $inst
+      dict set flop_clock $inst $clock_source
     }
     peers {
       dict set peers [lindex $record 1] [lindex $record 2]
@@ -278,6 +280,24 @@ proc center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
+# A gate in front of a new flop belongs to that flop's clock.
+set cell_clock $flop_clock
+foreach inst $new_insts {
+  if {[dict exists $cell_clock $inst]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[dict exists $flop_clock [$load getInst]]} {
+        dict set cell_clock $inst [dict get $flop_clock [$load getInst]]
+      }
+    }
+  }
+}
+
 set placed [dict create]
 for {set round 0} {$round < 8} {incr round} {
   foreach inst $new_insts {
@@ -289,9 +309,19 @@ for {set round 0} {$round < 8} {incr round} {
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
         continue
       }
+      # a reset or enable that spans the die would pull a cell to its middle
+      if {[llength [$net getITerms]] > 16} {
+        continue
+      }
       foreach other [$net getITerms] {
         set neighbour [$other getInst]
         if {$neighbour eq $inst} {
+          continue
+        }
+        # A synchronizer's first flop and its gate stand beside its second,
+        # away from the flop of the other clock that feeds them.
+        if {[dict exists $cell_clock $inst] && [dict exists $cell_clock $neighbour]
+            && [dict get $cell_clock $inst] ne [dict get $cell_clock $neighbour]} {
           continue
         }
         if {[lsearch -exact $new_insts $neighbour] >= 0} {
@@ -312,6 +342,70 @@ for {set round 0} {$round < 8} {incr round} {
     }
   }
 }
+# The first flop of a synchronizer, with the gate in front of it, goes
+# beside the second, so that the two are joined by a short wire and share
+# the second's clock leaves.
+proc fed_by_new {inst} {
+  # new cells that drive this cell's inputs, and new flops one gate further
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal] && [lsearch -exact $::new_insts [$driver getInst]] >= 0} {
+        lappend found [$driver getInst]
+      }
+    }
+  }
+  return $found
+}
+foreach second $new_flops {
+  foreach gate [fed_by_new $second] {
+    set first [expr {[dict exists $flop_clock $gate] ? $gate : ""}]
+    if {$first eq ""} {
+      foreach candidate [fed_by_new $gate] {
+        if {[dict exists $flop_clock $candidate]} {
+          set first $candidate
+        }
+      }
+    }
+    if {$first eq "" || [dict get $flop_clock $first] ne [dict get $flop_clock $second]} {
+      continue
+    }
+    # a flop of another clock within four new gates in front
+    set launch 0
+    set cone [fed_by_new $first]
+    for {set depth 0} {$depth < 4 && !$launch} {incr depth} {
+      set next {}
+      foreach cell $cone {
+        if {[dict exists $flop_clock $cell]} {
+          if {[dict get $flop_clock $cell] ne [dict get $flop_clock $first]} {
+            set launch 1
+          }
+          continue
+        }
+        lappend next {*}[fed_by_new $cell]
+      }
+      set cone $next
+    }
+    if {!$launch} {
+      continue
+    }
+    lassign [dict get $placed [$second getName]] x y
+    dict set placed [$first getName] [list [expr {$x - 1200}] $y]
+    foreach source [fed_by_new $first] {
+      if {![dict exists $flop_clock $source]} {
+        dict set placed [$source getName] [list [expr {$x - 2400}] $y]
+      }
+    }
+    if {$gate ne $first} {
+      dict set placed [$gate getName] [list [expr {$x - 600}] $y]
+    }
+    utl::info FLW 982 "[$first getName] placed beside [$second getName], the synchronizer flop that it feeds"
+  }
+}
+
 foreach inst $new_insts {
   if {![dict exists $placed [$inst getName]]} {
     utl::error FLW 970 "[$inst getName] is wired to nothing placed"
@@ -322,49 +416,6 @@ foreach inst $new_insts {
   $inst setPlacementStatus PLACED
 }
 
-# clock and scan of new flops
-# A new flop goes on the clock leaf net of the nearest flop of its clock and
-# into that flop's chain, right after it. A flop that ends its chain is
-# skipped, so that no chain changes its last flop.
-proc distance {first second} {
-  lassign [center $first] x1 y1
-  lassign [center $second] x2 y2
-  return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
-}
-set chained {}
-foreach flop $new_flops {
-  set name [$flop getName]
-  set best NULL
-  set best_distance 0
-  foreach peer_name [dict get $peers [plain $name]] {
-    set peer [find_inst $peer_name]
-    set out [[$peer findITerm QN] getNet]
-    set next NULL
-    foreach iterm [$out getITerms] {
-      if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI" && [$iterm getInst] ne $flop} {
-        set next $iterm
-      }
-    }
-    if {$next eq "NULL" || [lsearch -exact $chained $peer_name] >= 0} {
-      continue
-    }
-    set d [distance $flop $peer]
-    if {$best eq "NULL" || $d < $best_distance} {
-      set best $peer
-      set best_distance $d
-      set best_next $next
-    }
-  }
-  if {$best eq "NULL"} {
-    utl::error FLW 971 "no scan flop of the clock of $name to follow"
-  }
-  lappend chained [plain [$best getName]]
-  attach [$flop findITerm CLK] [[$best findITerm CLK] getNet]
-  attach [$flop findITerm SE] [[$best findITerm SE] getNet]
-  attach [$flop findITerm SI] [[$best findITerm QN] getNet]
-  attach $best_next [[$flop findITerm QN] getNet]
-  utl::info FLW 972 "$name: clock [[[$flop findITerm CLK] getNet] getName], chain after [$best getName]"
-}
 global_connect
 
 # legalize with every base cell held
@@ -380,6 +431,99 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 check_placement
+
+# clock and scan of new flops
+# A new flop goes on the clock leaf that keeps the lowest slew with it, among
+# the leaves of the flops of its clock nearest to it, and into the chain
+# right after the nearest flop of that leaf. A flop that ends its chain is
+# skipped, so that no chain changes its last flop. Three flops that all
+# joined the leaf of their nearest flop took its slew past the limit.
+proc distance {first second} {
+  lassign [center $first] x1 y1
+  lassign [center $second] x2 y2
+  return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
+proc leaf_slew {net} {
+  estimate_parasitics -placement
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set base_slew 0.0
+foreach pin [all_registers -clock_pins] {
+  set base_slew [expr {max($base_slew, [get_property $pin slew_max])}]
+}
+set slew_limit $::env(ECO_CLOCK_SLEW)
+utl::info FLW 979 [format "slowest register clock pin before the ECO: %.1f ps, limit for a leaf %.1f ps" \
+  $base_slew $slew_limit]
+
+set leaf_reach 12
+set chained {}
+foreach flop $new_flops {
+  set name [$flop getName]
+  set clock_pin [$flop findITerm CLK]
+  set candidates {}
+  foreach peer_name [dict get $peers [plain $name]] {
+    set peer [find_inst $peer_name]
+    set out [[$peer findITerm QN] getNet]
+    set next NULL
+    foreach iterm [$out getITerms] {
+      if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI" && [$iterm getInst] ne $flop} {
+        set next $iterm
+      }
+    }
+    if {$next eq "NULL" || [lsearch -exact $chained $peer_name] >= 0} {
+      continue
+    }
+    lappend candidates [list [distance $flop $peer] $peer $next]
+  }
+  if {[llength $candidates] == 0} {
+    utl::error FLW 971 "no scan flop of the clock of $name to follow"
+  }
+
+  # trial of each near leaf, by its slew with the new flop on it
+  set best NULL
+  set tried {}
+  foreach candidate [lsort -real -index 0 $candidates] {
+    lassign $candidate d peer next
+    set leaf [[$peer findITerm CLK] getNet]
+    if {[dict exists $tried [$leaf getName]]} {
+      continue
+    }
+    if {[dict size $tried] >= $leaf_reach} {
+      break
+    }
+    if {[$clock_pin getNet] ne "NULL"} {
+      $clock_pin disconnect
+    }
+    $clock_pin connect $leaf
+    set slew [leaf_slew $leaf]
+    dict set tried [$leaf getName] $slew
+    if {$best eq "NULL" || $slew < $best_slew} {
+      set best $peer
+      set best_slew $slew
+      set best_next $next
+      set best_distance $d
+    }
+  }
+  $clock_pin disconnect
+  if {$best_slew > $slew_limit} {
+    utl::error FLW 980 [format "%s: no leaf within reach keeps its slew under %.1f ps; best %.1f ps, tried %s" \
+      $name $slew_limit $best_slew $tried]
+  }
+
+  lappend chained [plain [$best getName]]
+  attach $clock_pin [[$best findITerm CLK] getNet]
+  attach [$flop findITerm SE] [[$best findITerm SE] getNet]
+  attach [$flop findITerm SI] [[$best findITerm QN] getNet]
+  attach $best_next [[$flop findITerm QN] getNet]
+  utl::info FLW 972 [format "%s: clock %s (slew %.1f ps, flop %.1f um away), chain after %s" $name \
+    [[$clock_pin getNet] getName] $best_slew [expr {$best_distance / double([$block getDbUnitsPerMicron])}] [$best getName]]
+}
 
 # repair of the touched nets
 # Base cells and untouched nets are dont_touch, so that repair sizes and
