@@ -70,7 +70,7 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_repair.tcl
 
 # ECO stage
 # Sign-off holds register clock pins to 60 ps at the typical corner. The
-# stage reads the slow corner on placement estimates, which read 141 ps where
-# the extracted typical slew was 61.5 ps, so a leaf takes a new flop only while
-# its estimate stays under 45 ps.
-export ECO_CLOCK_SLEW = 45
+# stage reads the slow corner on placement estimates, which read higher than
+# the extracted typical slew (141 ps where sign-off read 61.5 ps), so a leaf
+# takes a new flop only while its estimate stays within the same 60 ps.
+export ECO_CLOCK_SLEW = 60

@@ -298,12 +298,18 @@ foreach inst $new_insts {
   }
 }
 
+# A cell wired to base cells stands among those alone, so that a quasi-static
+# control path cannot pull a gate off the data path that it sits on. A cell
+# wired only to new cells follows them.
 set placed [dict create]
 for {set round 0} {$round < 8} {incr round} {
   foreach inst $new_insts {
     set sum_x 0
     set sum_y 0
     set count 0
+    set base_x 0
+    set base_y 0
+    set base_count 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
@@ -331,17 +337,46 @@ for {set round 0} {$round < 8} {incr round} {
           lassign [dict get $placed [$neighbour getName]] x y
         } else {
           lassign [center $neighbour] x y
+          set base_x [expr {$base_x + $x}]
+          set base_y [expr {$base_y + $y}]
+          incr base_count
         }
         set sum_x [expr {$sum_x + $x}]
         set sum_y [expr {$sum_y + $y}]
         incr count
       }
     }
-    if {$count > 0} {
+    if {$base_count > 0} {
+      dict set placed [$inst getName] [list [expr {$base_x / $base_count}] [expr {$base_y / $base_count}]]
+    } elseif {$count > 0} {
       dict set placed [$inst getName] [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
     }
   }
 }
+# A new flop goes beside the flop of its clock nearest to where its logic
+# puts it, so that it lands among the sinks of a clock leaf. Where its logic
+# lay between the partitions, 67 um from the nearest flop, every leaf in
+# reach went past the slew limit.
+foreach flop $new_flops {
+  lassign [dict get $placed [$flop getName]] x y
+  set nearest ""
+  foreach peer_name [dict get $peers [plain [$flop getName]]] {
+    lassign [center [find_inst $peer_name]] px py
+    set d [expr {abs($px - $x) + abs($py - $y)}]
+    if {$nearest eq "" || $d < $nearest_distance} {
+      set nearest $peer_name
+      set nearest_distance $d
+      set nearest_at [list [expr {$px + 1200}] $py]
+    }
+  }
+  if {$nearest eq ""} {
+    utl::error FLW 983 "no flop of the clock of [$flop getName] to stand beside"
+  }
+  dict set placed [$flop getName] $nearest_at
+  utl::info FLW 983 [format "%s placed beside %s, %.1f um from where its logic put it" [$flop getName] $nearest \
+    [expr {$nearest_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
 # The first flop of a synchronizer, with the gate in front of it, goes
 # beside the second, so that the two are joined by a short wire and share
 # the second's clock leaves.
@@ -512,8 +547,8 @@ foreach flop $new_flops {
   }
   $clock_pin disconnect
   if {$best_slew > $slew_limit} {
-    utl::error FLW 980 [format "%s: no leaf within reach keeps its slew under %.1f ps; best %.1f ps, tried %s" \
-      $name $slew_limit $best_slew $tried]
+    utl::error FLW 980 [format "%s: no leaf within reach keeps its slew under %.1f ps; best %.1f ps, %.1f um away, tried %s" \
+      $name $slew_limit $best_slew [expr {$best_distance / double([$block getDbUnitsPerMicron])}] $tried]
   }
 
   lappend chained [plain [$best getName]]
