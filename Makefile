@@ -80,17 +80,117 @@ ci-early:
 
 ci-floorplan: check-floorplan-iwa_slice
 
-# the whole rebuild and sign-off, outside CI: partitions first, then the top,
-# then the project's own checks
+# The whole rebuild and sign-off of both revisions, outside CI. Levels that
+# do not wait for each other run side by side, each tool at its pinned thread
+# count. Every part writes its verdict and its time into build/signoff-runs,
+# and the target fails unless every part passed.
+SIGNOFF_RUNS := $(PROJECT_DIR)/build/signoff-runs
+SIGNOFF_JOBS ?= 8
+SIGNOFF_RECORD ?=
+RELEASE_BUILD := build/signoff-release
+SIGNOFF_PARTS := base-iwa_slice base-iwa_commit base-iwa eco-iwa_slice eco-iwa \
+	release-base-iwa_slice release-base-iwa_commit release-base-iwa release-eco-iwa_slice release-eco-iwa \
+	checks-base checks-eco moved-eco
+
 signoff:
-	@status=0; for level in $(LEVELS); do \
-		$(MAKE) --no-print-directory signoff-$$level || status=1; \
-	done; \
-	for level in $(ECO_SIGNOFF_LEVELS); do \
-		$(MAKE) --no-print-directory signoff-eco-$$level || status=1; \
-	done; \
-	$(MAKE) --no-print-directory checks || status=1; \
-	exit $$status
+	@rm -rf $(SIGNOFF_RUNS)
+	@mkdir -p $(SIGNOFF_RUNS)
+	@date -u +%s > $(SIGNOFF_RUNS)/start
+	-$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(addprefix $(SIGNOFF_RUNS)/,$(SIGNOFF_PARTS))
+	@echo "make signoff of $$(git rev-parse --short HEAD), $$(( ($$(date -u +%s) - $$(cat $(SIGNOFF_RUNS)/start)) / 60 )) minutes"
+	@cat $(SIGNOFF_RUNS)/*.verdict
+	@! grep -q " FAIL " $(SIGNOFF_RUNS)/*.verdict
+	@test $$(ls $(addprefix $(SIGNOFF_RUNS)/,$(addsuffix .verdict,$(SIGNOFF_PARTS))) | wc -l) -eq $(words $(SIGNOFF_PARTS))
+
+# part name, command, and 1 where a failure stops what waits for the part;
+# the verdict line holds the command's last line
+define signoff_part
+	@start=$$(date -u +%s); mkdir -p $(SIGNOFF_RUNS); \
+	if $(2) > $(SIGNOFF_RUNS)/$(1).log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	echo "$(1) $$verdict $$(( ($$(date -u +%s) - start) / 60 )) min: $$(tail -1 $(SIGNOFF_RUNS)/$(1).log)" \
+		| tee $(SIGNOFF_RUNS)/$(1).verdict; \
+	test $$verdict = PASS -o -z "$(3)" && touch $(SIGNOFF_RUNS)/$(1)
+endef
+
+# layouts, each level once; the top waits for the partitions' abstracts
+$(SIGNOFF_RUNS)/layout-iwa_slice $(SIGNOFF_RUNS)/layout-iwa_commit: $(SIGNOFF_RUNS)/layout-%: $(MACRO_VIEWS)
+	$(call signoff_part,layout-$*,$(MAKE) --no-print-directory final-$* abstract-$*,1)
+
+$(SIGNOFF_RUNS)/layout-iwa: $(SIGNOFF_RUNS)/layout-iwa_slice $(SIGNOFF_RUNS)/layout-iwa_commit
+	$(call signoff_part,layout-iwa,$(MAKE) --no-print-directory final-iwa,1)
+
+$(SIGNOFF_RUNS)/layout-eco-iwa_slice: $(SIGNOFF_RUNS)/layout-iwa_slice
+	$(call signoff_part,layout-eco-iwa_slice,$(MAKE) --no-print-directory eco-iwa_slice eco-abstract-iwa_slice,1)
+
+$(SIGNOFF_RUNS)/layout-eco-iwa: $(SIGNOFF_RUNS)/layout-iwa $(SIGNOFF_RUNS)/layout-eco-iwa_slice
+	$(call signoff_part,layout-eco-iwa,$(MAKE) --no-print-directory eco-iwa,1)
+
+# whole sign-off runs; the top's check of its levels reads the partitions' runs
+signoff_record = $(if $(SIGNOFF_RECORD),--record)
+
+$(SIGNOFF_RUNS)/base-iwa_slice: $(SIGNOFF_RUNS)/layout-iwa_slice
+	$(call signoff_part,base-iwa_slice,$(SIGNOFF) run signoff/iwa_slice.toml $(signoff_record))
+
+$(SIGNOFF_RUNS)/base-iwa_commit: $(SIGNOFF_RUNS)/layout-iwa_commit
+	$(call signoff_part,base-iwa_commit,$(SIGNOFF) run signoff/iwa_commit.toml $(signoff_record))
+
+$(SIGNOFF_RUNS)/base-iwa: $(SIGNOFF_RUNS)/layout-iwa $(SIGNOFF_RUNS)/base-iwa_slice $(SIGNOFF_RUNS)/base-iwa_commit
+	$(call signoff_part,base-iwa,$(SIGNOFF) run signoff/iwa.toml $(signoff_record))
+
+$(SIGNOFF_RUNS)/eco-iwa_slice: $(SIGNOFF_RUNS)/layout-eco-iwa_slice
+	$(call signoff_part,eco-iwa_slice,$(SIGNOFF) run signoff/iwa_slice.toml -D revision=eco $(signoff_record))
+
+$(SIGNOFF_RUNS)/eco-iwa: $(SIGNOFF_RUNS)/layout-eco-iwa $(SIGNOFF_RUNS)/eco-iwa_slice $(SIGNOFF_RUNS)/base-iwa_commit
+	$(call signoff_part,eco-iwa,$(SIGNOFF) run signoff/iwa.toml -D revision=eco $(signoff_record))
+
+# The release bars, each in a folder of its own, beside the plain run of the
+# same level. The top's check of its levels reads the partitions' plain runs.
+$(SIGNOFF_RUNS)/release-base-iwa_slice: $(SIGNOFF_RUNS)/layout-iwa_slice
+	$(call signoff_part,release-base-iwa_slice,$(SIGNOFF) run signoff/iwa_slice.toml --release --out $(RELEASE_BUILD)/iwa_slice)
+
+$(SIGNOFF_RUNS)/release-base-iwa_commit: $(SIGNOFF_RUNS)/layout-iwa_commit
+	$(call signoff_part,release-base-iwa_commit,$(SIGNOFF) run signoff/iwa_commit.toml --release --out $(RELEASE_BUILD)/iwa_commit)
+
+$(SIGNOFF_RUNS)/release-base-iwa: $(SIGNOFF_RUNS)/layout-iwa $(SIGNOFF_RUNS)/base-iwa_slice $(SIGNOFF_RUNS)/base-iwa_commit
+	$(call signoff_part,release-base-iwa,$(SIGNOFF) run signoff/iwa.toml --release --out $(RELEASE_BUILD)/iwa)
+
+$(SIGNOFF_RUNS)/release-eco-iwa_slice: $(SIGNOFF_RUNS)/layout-eco-iwa_slice
+	$(call signoff_part,release-eco-iwa_slice,$(SIGNOFF) run signoff/iwa_slice.toml -D revision=eco --release \
+		--out $(RELEASE_BUILD)/iwa_slice-eco)
+
+$(SIGNOFF_RUNS)/release-eco-iwa: $(SIGNOFF_RUNS)/layout-eco-iwa $(SIGNOFF_RUNS)/eco-iwa_slice $(SIGNOFF_RUNS)/base-iwa_commit
+	$(call signoff_part,release-eco-iwa,$(SIGNOFF) run signoff/iwa.toml -D revision=eco --release --out $(RELEASE_BUILD)/iwa-eco)
+
+# the project's own checks of each revision, and the ECOs' moved shares
+$(SIGNOFF_RUNS)/checks-base: $(SIGNOFF_RUNS)/base-iwa
+	$(call signoff_part,checks-base,$(MAKE) --no-print-directory -k checks \
+		SLVT_NETLISTS="$(foreach level,$(LEVELS),$(FLOW_BUILD)/$(level)/final.v)")
+
+$(SIGNOFF_RUNS)/checks-eco: $(SIGNOFF_RUNS)/eco-iwa
+	$(call signoff_part,checks-eco,$(MAKE) --no-print-directory -k checks-eco)
+
+$(SIGNOFF_RUNS)/moved-eco: $(SIGNOFF_RUNS)/layout-eco-iwa
+	$(call signoff_part,moved-eco,$(MAKE) --no-print-directory eco-moved-iwa_slice eco-moved-iwa)
+
+# The ECO revision's levels seen as the base's are, so that the same checks
+# read them: the ECO slice and top, and the base commit unit.
+ECO_LEVELS_VIEW := $(ECO_BUILD)/levels
+ECO_SIGNOFF_VIEW := $(ECO_BUILD)/signoff-levels
+
+.PHONY: checks-eco
+checks-eco:
+	rm -rf $(ECO_LEVELS_VIEW) $(ECO_SIGNOFF_VIEW)
+	mkdir -p $(ECO_LEVELS_VIEW) $(ECO_SIGNOFF_VIEW)
+	ln -s $(ECO_FLOW)/iwa $(ECO_LEVELS_VIEW)/iwa
+	ln -s $(ECO_FLOW)/iwa_slice $(ECO_LEVELS_VIEW)/iwa_slice
+	ln -s $(FLOW_BUILD)/iwa_commit $(ECO_LEVELS_VIEW)/iwa_commit
+	ln -s $(PROJECT_DIR)/build/signoff/iwa-eco $(ECO_SIGNOFF_VIEW)/iwa
+	ln -s $(PROJECT_DIR)/build/signoff/iwa_slice-eco $(ECO_SIGNOFF_VIEW)/iwa_slice
+	ln -s $(PROJECT_DIR)/build/signoff/iwa_commit $(ECO_SIGNOFF_VIEW)/iwa_commit
+	$(MAKE) --no-print-directory -k check-scan check-flat-timing check-clock-tree check-ir-sum check-slvt \
+		FLOW_BUILD=$(ECO_LEVELS_VIEW) SIGNOFF_BUILD=$(ECO_SIGNOFF_VIEW) \
+		FLAT_BUILD=$(PROJECT_DIR)/build/checks/eco/flat SCAN_BUILD=$(PROJECT_DIR)/build/checks/eco/scan \
+		SLVT_NETLISTS="$(foreach level,$(LEVELS),$(ECO_LEVELS_VIEW)/$(level)/final.v)"
 
 $(foreach level,$(LEVELS),signoff-$(level)): signoff-%:
 	$(MAKE) --no-print-directory synth-$* final-$*
