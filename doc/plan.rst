@@ -588,6 +588,13 @@ CT_ENTRIES = 48 is the largest value that the requirements accept (16 to
 The tracker's entries follow the conflict table's in the 6-bit entry field
 from MT_BASE = 48, so no larger table would fit that field either.
 
+The size check of sign-off holds each level to a planned cell count of
+twice its estimate (44,000 for the slice, 38,000 for the commit unit and
+22,000 for the top's own cells).
+The requirements give the sizes as estimates and set no ceiling, and
+synthesis settings alone move a count by half, so that count is a bound
+against a runaway synthesis rather than a target.
+
 The commit unit came out at 32,887 cells against an estimate of 19,000.
 Its order queues need about 9,900 flops, and the 32-to-1 selection of each
 port's head header takes about 5,600 cells.
