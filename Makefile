@@ -222,3 +222,24 @@ $(ECO_BUILD)/src/applied.txt: $(ECO_PATCHES) $(wildcard rtl/*.sv rtl/*/*.sv tb/*
 # the top's IR-drop feed points, from its bump sites and routed M9 straps
 bump-sources: $(FLOW_BUILD)/iwa/final.def
 	$(PYTHON) scripts/bump_sources.py $< signoff/iwa.bumps.toml
+
+# the pin table of the integration notes, from the top's abstract
+doc/iwa_pins.csv: build/views/base/iwa/iwa.lef scripts/pin_table.py
+	python3 scripts/pin_table.py $< -o $@
+
+.PHONY: doc-pins doc-pins-fails
+doc-pins: doc/iwa_pins.csv
+
+# the pin table must reproduce the good case and fail on each bad one
+PIN_CASES = tests/cases/pin_table
+
+doc-pins-fails:
+	python3 scripts/pin_table.py $(PIN_CASES)/good.lef | diff - $(PIN_CASES)/good.csv
+	while IFS=: read -r lef message; do \
+		if out=$$(python3 scripts/pin_table.py $(PIN_CASES)/$$lef 2>&1 > /dev/null); then \
+			echo "pin_table passed $$lef"; exit 1; \
+		fi; \
+		case "$$out" in *"$${message# }"*) echo "$$lef: $$out" ;; \
+			*) echo "wrong failure on $$lef: $$out"; exit 1 ;; esac; \
+	done < $(PIN_CASES)/expected.txt
+	@echo "pin_table failed on every bad case, as it should"

@@ -3,51 +3,238 @@ Integration notes
 
 The inbound write accelerator is a hard block of the server I/O hub, which
 places it twice.
-Each instance is a 455.184 x 227.928 um rectangle with its own power grid up
-to M9.
-It takes ``clk`` at its southwest corner, where the hub's clock spine taps,
-and its ingress ports on the north edge.
+Each instance is the top level ``iwa``, a 455.184 x 227.928 um block in
+ASAP7 that holds four filter slices (``iwa_slice``) and one commit unit
+(``iwa_commit``) as hardened partitions, with 24 SRAM macros inside them.
+It runs at 900 MHz (1.111 ns) at the SS corner.
 Its ports and registers are specified in Interface, and its internal design,
 floorplan and budgets in Design plan.
+The block keeps one write per ingress port every two cycles while the hub's
+neighbours meet the bounds of Interface, section Full-rate condition.
 
-Placement and pins
-------------------
+The figures in these notes come from the layout runs named beside them.
+Each level of the base revision passed a whole sign-off run, the slice in
+run route-06 and the commit unit and the top in run route-07, but the
+release run that rebuilds both revisions from a clean checkout has not been
+made, so the block is not yet signed off.
+The figures of that run will replace the ones given here.
 
-The block uses all layers over its area (M1 to M7 for signals, M8 and M9 for
-power), so the hub routes around it.
-The pin sides below are for R0.
+Revisions
+---------
+
+The block is handed off in two revisions.
+The base revision is built from the frozen RTL.
+The ECO revision adds two functional ECOs to it, kept as patches of the
+frozen sources and specified in Interface, section ECO revision.
 
 .. list-table::
    :header-rows: 1
 
-   * - Ports
-     - Edge
-     - Order
-   * - ingress ``igP_*`` (P = 0 to 3)
-     - north
-     - port 0 westmost, each port on about 116 um of the edge, port 3 above
-       the commit unit
-   * - egress ``egE_*`` (E = 0, 1)
-     - east
-     - egress 0 to the north of egress 1
-   * - ``upd_*``, ``cpl_*``
-     - east
-     - south end, below egress 1
-   * - ``clk``, ``rst_n``, ``apb_clk``, ``apb_rst_n``
-     - southwest corner
-     - ``clk`` nearest the corner
-   * - ``apb_*``
-     - southwest corner
+   * - ECO
+     - Level
+     - Change seen by the hub
+   * - set allocation rule
+     - ``iwa_slice``
+     - An allocation notice accepted at edge a also sends coherent every
+       write of the same slice and set whose decision is registered at edge
+       a + 4.
+       No port or register changes.
+   * - FORCE_COHERENT
+     - ``iwa``
+     - A new APB-side register at 0x804 holds one force bit per ingress port
+       (bits 3:0).
+       A set bit sends every write of its port coherent, as force_coherent in
+       the header would.
+       No port changes.
+
+FORCE_COHERENT resets to 0 and is cleared only by ``apb_rst_n``.
+A core reset keeps it.
+With all four bits at 0 the ECO revision decides as the base revision does,
+apart from the set allocation rule.
+In the base revision 0x804 is not in the map, and an access to it ends with
+PSLVERR.
+The ID register reads 0x1A4A0100 in both revisions, and software can tell
+them apart by that PSLVERR.
+The commit unit is the same in both revisions.
+
+The two revisions have the same outline, signal pins and supply pins.
+Their abstracts agree shape for shape in everything but the obstructions,
+and the pin table below holds for both.
+The hub selects a revision by integrating that revision's views, from
+``REVISION/iwa`` of the hand-off (``base`` or ``eco``).
+Its floorplan and its connections to the block stay the same for either.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Base revision
+     - ECO revision
+   * - ``iwa_slice``
+     - SIGNOFF PASS, run route-06
+     - SIGNOFF PASS, run eco-01
+   * - ``iwa_commit``
+     - SIGNOFF PASS, run route-07
+     - the base layout
+   * - ``iwa``
+     - SIGNOFF PASS, run route-07
+     - partial run only, clocks failing, run eco-01
+
+Placement
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - outline
+     - 455.184 x 227.928 um, origin at the lower left corner
+   * - class
+     - BLOCK
+   * - orientation
+     - R0 only, since the abstract declares no symmetry
+   * - signal layers
+     - M1 to M7
+   * - power layers
+     - M8 and M9, with the core grid's rails and straps on M1, M2 and M7
+   * - obstruction
+     - M1 to M9 over the whole area, less a band 1 um wide along each edge
+
+Inside the band the abstract carries the block's shapes as they are, cuts
+included, and the hub's wires reach each pin there.
+The rest of M1 to M9 is closed, and the hub cannot route over the block.
+The pin sides below hold for R0 only.
+No halo outside the outline has been set for the hub.
+
+Pins
+----
+
+The block has 2,647 signal pins and the supply pins VDD and VSS.
+Signal pins lie on the north, east and west edges, and none on the south
+edge.
+North pins are on M5 and 0.024 um wide, and east and west pins on M4 and
+0.024 um tall.
+Spans and pitches in the summary are measured between pin centres.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins (in, out)
+     - Layer
+     - Span along the edge (um)
+     - Pitch (um)
+   * - north
+     - ``ig0_*``
+     - 323 (322, 1)
+     - M5
+     - x 2.172 to 111.612
+     - 0.336 to 0.384
+   * - north
+     - ``ig1_*``
+     - 323 (322, 1)
+     - M5
+     - x 115.980 to 225.420
+     - 0.336 to 0.384
+   * - north
+     - ``ig2_*``
+     - 323 (322, 1)
+     - M5
+     - x 229.740 to 339.228
+     - 0.336 to 0.384
+   * - north
+     - ``ig3_*``
+     - 323 (322, 1)
+     - M5
+     - x 343.548 to 453.036
+     - 0.336 to 0.384
+   * - east
+     - ``eg0_*``
+     - 588 (1, 587)
+     - M4
+     - y 135.036 to 225.852
+     - 0.144 to 0.192
+   * - east
+     - ``eg1_*``
+     - 588 (1, 587)
+     - M4
+     - y 40.092 to 132.876
+     - 0.144 to 0.192
+   * - east
+     - ``cpl_*``
+     - 18 (18, 0)
+     - M4
+     - y 27.660 to 37.692
+     - 0.576 to 0.624
+   * - east
+     - ``upd_*``
+     - 43 (42, 1)
+     - M4
+     - y 2.316 to 27.084
+     - 0.576 to 0.624
+   * - west
+     - ``clk``, ``rst_n``
+     - 2 (2, 0)
+     - M4
+     - y 2.988 and 3.420
+     - 0.432
+   * - west
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - 33 (17, 16)
+     - M4
+     - y 3.804 to 16.620
+     - 0.384 to 0.432
+   * - west
+     - ``apb_clk``
+     - 1 (1, 0)
+     - M4
+     - y 17.004
      -
-   * - ``scan_en``, ``scan_in``, ``scan_out``
-     - southwest corner
+   * - west
+     - ``apb_p*``
+     - 81 (47, 34)
+     - M4
+     - y 17.388 to 49.404
+     - 0.384 to 0.432
+   * - west
+     - ``apb_rst_n``
+     - 1 (1, 0)
+     - M4
+     - y 49.788
      -
 
-Pins on the north edge are on M5 and pins on the east edge on M4.
-The pin counts and spacing of each edge are derived in Design plan, section
-Pins.
-Pin coordinates are not fixed yet.
-They come from the LEF of the first top-level floorplan of the base revision.
+``clk`` is 2.988 um from the southwest corner, the nearest pin to it.
+The west pins run upward from the corner in the order ``clk``, ``rst_n``,
+``scan_en``, ``scan_in[0:15]``, ``scan_out[0:15]``, ``apb_clk``, the APB
+signals in name order and ``apb_rst_n``.
+
+VDD and VSS reach the west edge as the ends of the core grid's M1 and M2
+rails and M8 straps, and the north and south edges as the ends of its M7
+straps.
+They are not at the bump sites (section Power).
+
+Pin table
+~~~~~~~~~
+
+The table below is generated from the base revision's abstract by
+``scripts/pin_table.py``, with ``make doc-pins``, and is not edited by
+hand.
+Coordinates are in um in the block's frame, R0, with the origin at the
+lower left corner.
+Each row gives the box around all of a pin's shapes.
+For 1,282 pins that box is the bare pin, 0.084 um deep.
+The others carry the block's wire that leaves the pin, which the abstract
+joins to the pin, so their box reaches up to 1 um into the block and its
+centre moves inward by half that depth.
+Signal rows run along the north edge from west to east, then along the east
+and west edges from south to north.
+VDD and VSS close the table with their edges and layers and no box.
+
+.. csv-table::
+   :file: iwa_pins.csv
+   :header-rows: 1
 
 Clocks
 ------
@@ -56,187 +243,402 @@ Clocks
    :header-rows: 1
 
    * - Clock
+     - Pin
      - Functional mode
      - Shift mode
-     - Relation
    * - ``clk``
-     - 1.111 ns (900 MHz)
+     - west edge, y 2.988 um
+     - 1.111 ns
      - 10 ns
-     - from the hub's spine at the southwest corner
    * - ``apb_clk``
+     - west edge, y 17.004 um
      - 10 ns
      - 10 ns
-     - asynchronous to ``clk``
 
-Inside the block, insertion from the ``clk`` pin to any register or macro
-clock pin is at most 600 ps, and skew over all levels at most 100 ps.
-Composed from the levels' own timing at run route-01, insertion at SS is 405
-to 472 ps with a spread of 67 ps.
-Flat timing was not run, and the flat clock report on the routed top of the
-base revision will replace this figure.
-The block's Liberty views carry the insertion.
-``apb_clk`` needs no phase relation to ``clk``, since all crossings go
-through synchronizers or the dual-clock FIFOs of the APB bridge.
+The hub's clock spine must deliver ``clk`` to the pin at the southwest
+corner of each instance.
+The block was timed with a BUFx4_ASAP7_75t_R driving each input, the clock
+pins included, and with 35 ps of setup and 8 ps of hold uncertainty on both
+clocks in both modes.
+Jitter and skew of the spine at the pin must fit within that uncertainty,
+or the block's paths at the ports have to be timed again with its views.
+``apb_clk`` needs no phase relation to ``clk``.
+Crossings between them go through synchronizers or the dual-clock FIFOs
+of the APB bridge.
+
+Inside the block a single tree runs from the ``clk`` pin to the registers
+and macro clock pins of the top and its partitions.
+The Liberty views are timed with propagated clocks, so their arcs count
+that insertion from the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, flat over all levels, SS
+     - Limit
+     - Measured
+     - Run
+   * - insertion from the ``clk`` pin
+     - 600 ps
+     - 408.7 to 465.6 ps
+     - route-07, ``make check-clock-tree``
+   * - skew over all registers and macro clock pins
+     - 100 ps
+     - 56.9 ps
+     - route-07, ``make check-clock-tree``
+   * - insertion from the ``apb_clk`` pin
+     - none
+     - not measured
+     -
 
 Port timing
 -----------
 
-Budgets count from the mean clock arrival at the block's registers, not from
-the ``clk`` pin.
-The outside budget is the part of the period that the hub uses.
-The block's share is what is left after the 35 ps setup uncertainty, as time
-from the pin to the first register for an input, and as the time after the
-edge by which an output is valid.
+Each budget is the part of the period that the hub uses outside the block,
+counted from the mean clock arrival at the block's registers, not from the
+``clk`` pin.
+The block's share is what is left after the 35 ps setup uncertainty.
+For an input it is the time from the pin to the first register, and for an
+output the time after the edge by which the pin is valid.
+Inputs are timed as driven by a BUFx4_ASAP7_75t_R and outputs into a 10 fF
+load.
+A hub wire that loads an output beyond 10 fF, or that is too long to be
+driven like that, needs a buffer next to the pin.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
-     - Outside budget
+     - Clock
+     - Input and output delay, functional mode
      - Block's share
-   * - ``igP_*`` (in and out)
+   * - ``igP_*``
+     - ``clk``
      - 600 ps
      - 476 ps
-   * - ``upd_*``, ``cpl_*`` (in and out)
+   * - ``upd_*``, ``cpl_*``
+     - ``clk``
      - 550 ps
      - 526 ps
-   * - ``egE_*`` (in and out)
+   * - ``egE_*``
+     - ``clk``
      - 450 ps
      - 626 ps
-   * - ``apb_*``, against ``apb_clk``
+   * - ``scan_en``, ``scan_in[14:0]``, ``scan_out[14:0]``
+     - ``clk``
+     - 40% of the period (445 ps)
+     - 631 ps
+   * - ``apb_p*``, ``scan_in[15]``, ``scan_out[15]``
+     - ``apb_clk``
      - 4 ns
      - 5.965 ns
-   * - scan ports
-     - 40% of the period
-     - 5.965 ns in shift mode
 
-Minimum input and output delays are 0 ps.
-The block's input paths are hold-safe for an input that changes at the edge,
-and an output may change from the edge on.
-Inputs are timed as driven by a BUFx4_ASAP7_75t_R and outputs into a 10 fF
-load.
-A longer wire in the hub needs a buffer next to the pin.
+In the shift mode the ports of both clocks have 40% of the 10 ns period,
+4 ns, which leaves 5.965 ns to the block.
+Minimum input and output delays are 0 ps in both modes.
+The block keeps its input paths hold-safe for an input that changes at the
+edge, and an output may change from the edge on.
+
+``rst_n`` and ``apb_rst_n`` have no budget against a clock.
+Each reaches only the clear pins of the reset synchronizer in its domain,
+and the constraints bound that path at 1 ns with no hold check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slack with these budgets
+     - Functional mode
+     - Shift mode
+     - Run
+   * - setup, top timed with the partitions' views
+     - +33.9 ps
+     - +238.3 ps
+     - route-07, sign-off
+   * - hold, top timed with the partitions' views
+     - +6.3 ps
+     - +6.3 ps
+     - route-07, sign-off
+   * - setup, flat over all levels
+     - +29.3 ps
+     - +229.4 ps
+     - route-07, ``make check-flat-timing``
+   * - hold, flat over all levels
+     - +3.9 ps
+     - +3.9 ps
+     - route-07, ``make check-flat-timing``
+   * - setup, ECO revision, top timed with the partitions' views
+     - +8.6 ps
+     - not measured
+     - eco-01, partial run
+   * - hold, ECO revision, top timed with the partitions' views
+     - +6.7 ps
+     - not measured
+     - eco-01, partial run
 
 Resets
 ------
 
 ``rst_n`` resets the ``clk`` domain and ``apb_rst_n`` the APB side.
-Both are active low and asynchronous at the pins, and both are released
-through synchronizers inside the block.
-The logic behind them resets synchronously, and each reset is also carried
-into the other clock domain for the bridge.
-Each reset must therefore stay asserted for at least two rising edges of
-``clk`` and two of ``apb_clk``, with both clocks running.
+Both are active low and asynchronous at the pins.
+Each must stay asserted for at least two rising edges of its clock,
+with both clocks running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Effect
+   * - ``rst_n``
+     - Clears all ``clk`` state, drops the writes and notices in flight and
+       holds ``igP_ready`` and ``upd_ready`` low.
+       After release each slice initializes its filter copy in 256 cycles,
+       and core registers answer with PSLVERR until that is done.
+       APB-side registers (SCRATCH, and FORCE_COHERENT in the ECO revision)
+       keep their values.
+   * - ``apb_rst_n``
+     - Clears the APB-side registers and flushes the bridge on both sides.
+       Core traffic and core registers carry on.
+
+Each reset enters ``iwa_reset_sync`` in its domain, which asserts at
+once and releases after two edges.
+The result is used as a synchronous reset, because the kit's scan flop has
+no asynchronous reset.
+The synchronized core reset is registered once more in the top before it
+enters each partition.
+Each reset is also carried into the other domain for the bridge.
+The synchronizer flops are not on the scan chains, and the synchronized
+resets are held inactive while ``scan_en`` is high.
+Interface, section Resets, specifies the behaviour at the ports in full.
 
 The home agent and the egress receivers must be reset with the block's core
 reset, because the egress credits and the notice and completion state
-restart from reset values.
+restart from their reset values.
 The root-port stacks need not be.
-What each reset does at the ports, and the 256-cycle filter initialization
-that follows a core reset, are specified in Interface, section Resets.
+After a core reset CONTROL.filter_enable is 0 and all writes go
+coherent.
+Software should set it only once the home agent has replayed its
+allocations into the empty filter copy.
 
-After a core reset the filter copy is empty while CPUs may still hold lines.
-Software must set CONTROL.filter_enable only after the home agent has
-replayed its allocations.
-Until then all writes go coherent.
+Scan
+----
 
-``scan_en`` must be held low in functional operation.
-While it is high, the synchronized resets are held inactive.
+The top has 16 scan chains, with the ports ``scan_in[15:0]``,
+``scan_out[15:0]`` and ``scan_en``.
+``scan_en`` is 1 in the shift mode, in which both clocks run at 10 ns
+(100 MHz), and must be held at 0 in functional operation.
 
-Neighbours and full rate
-------------------------
+.. list-table::
+   :header-rows: 1
 
-The stated throughput of one write per port every two cycles depends on the
-neighbours' response times.
-Each egress receiver must return a credit within 8 cycles of its transfer,
-and the home agent must complete each coherent write within 32 cycles of its
-line's egress transfer.
-Each egress port holds 16 credits, which keep one line a cycle for returns
-within 12 cycles, and each slice holds 48 coherent writes, which keep the
-full rate for completions within 84 cycles.
-These figures are derived in Design plan, section Queue and credit sizes.
-Notices must follow the notice visibility contract in Interface.
+   * - Chain bits
+     - Flops
+     - Clock
+   * - 1:0, 3:2, 5:4, 7:6
+     - ``u_slice0`` to ``u_slice3``, two chains each
+     - ``clk``
+   * - 11:8
+     - ``u_commit``, four chains
+     - ``clk``
+   * - 14:12
+     - the top
+     - ``clk``
+   * - 15
+     - the top
+     - ``apb_clk``
+
+No chain mixes the two clocks, so chain 15 shifts on ``apb_clk``.
+ASAP7's scan flop has only an inverted output, so a chain can invert, and
+the test program must take each chain's inversion from the stitched
+netlist.
+The clock gates' test enable is driven by ``scan_en``, so the gated queue
+entries shift.
+``scan_en`` is held constant in both timing modes, so the delay from its
+pin to the scan flops is not timed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - scan flops on the 16 chains, base revision
+     - 35,479
+     - route-07, ``make check-scan``
+   * - scan flops on the 16 chains, ECO revision
+     - 35,527
+     - eco-01, ``make check-scan``
+   * - longest chain
+     - about 3,390 flops (a commit unit chain), 33.9 us a load at 100 MHz
+     - estimate from the first synthesis, Design plan, section Scan
 
 Power
 -----
 
-The block has one supply (VDD and VSS), at 0.63 V in the SS corner, 0.70 V
-in TT and 0.77 V in FF.
-It is fed at bump sites on M9, one 16 um pad each, on a 30 um pitch per rail
-with VSS sites centred between VDD sites.
-The site coordinates are given in Design plan, section Bump pitch.
-The block's static IR-drop limit of 3.0% per rail counts from those sites
-(2.0% in the top grid, 1.0% inside a partition).
-Drop in the bumps and the package is outside it.
+The block has one supply, VDD and VSS, at 0.63 V in the SS corner, 0.70 V in
+TT and 0.77 V in FF.
+The top's grid runs M8 and M9 straps 1.6 um wide on an 8.64 um pitch over
+the whole die, above M7 straps on the same pitch.
+It reaches the slices' supply pins through M6 straps over them, and the
+commit unit's through M7 straps at 2.16 um.
+It is fed at bump sites on M9.
+Each site is a 16 um square pad over the M9 straps of its rail, and each
+rail's sites stand on a 30 um pitch, with each VSS site at the centre of a
+square of VDD sites.
+Design plan, section Bump pitch, derives that pitch.
 
-The macros draw 128 mW at the figures used for IR analysis (8 mW for each
-fakeram_256x128, 4 mW for each fakeregfile_64x64).
-With the activity of the testbench workload at TT, sign-off's power runs on
-the routed netlists give 24.1 mW for each slice, 159.7 mW for the commit
-unit and 275.9 mW for the whole block (19.9 mW in the top's own cells), macros
-included.
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Site centres (um)
+     - Sites
+     - M9 feed points under the pads
+   * - VDD
+     - x = 14 + 30i (i = 0 to 14), y = 14 + 30j (j = 0 to 6)
+     - 105
+     - 217
+   * - VSS
+     - x = 29 + 30i (i = 0 to 13), y = 29 + 30j (j = 0 to 6)
+     - 98
+     - 203
+
+The abstract carries VDD and VSS only at the edges (section Pins) and
+covers M9 inside the band with an obstruction, so the bump sites are not
+pins in it.
+The IR figures below hold for pads at the coordinates above, over the
+block's M9 straps as the GDS shows them.
+
+Static IR drop is judged at TT with the activity of the testbench workload,
+8 mW for each fakeram_256x128 and 4 mW for each fakeregfile_64x64.
+The drops of the levels add and are counted from the bump sites, so the
+drop in the bumps and the package is the hub's.
+The top's share of the 3.0% budget per rail is 2.0%, and each partition's
+is 1.0%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share per rail
+     - Measured
+     - Run
+   * - ``iwa_slice``
+     - 1.0%
+     - 0.13%
+     - route-06
+   * - ``iwa_commit``
+     - 1.0%
+     - 0.58%
+     - route-07
+   * - ``iwa``, the top's grid
+     - 2.0%
+     - 1.67% on VSS, 1.64% on VDD
+     - route-07
+   * - sum over the levels
+     - 3.0%
+     - 2.24% on VSS, 2.21% on VDD
+     - route-07, ``make check-ir-sum``
+   * - ``iwa``, ECO revision
+     - 2.0%
+     - 1.64% on the worse rail
+     - eco-01, partial run
+
+.. list-table::
+   :header-rows: 1
+
+   * - Power at TT, workload activity, macros included
+     - Value
+     - Run
+   * - ``iwa_slice``, each
+     - 24.1 mW
+     - route-06
+   * - ``iwa_commit``
+     - 159.4 mW
+     - route-07
+   * - the block with its partitions, base revision
+     - 275.5 mW
+     - route-07
+   * - the block with its partitions, ECO revision
+     - 275.5 mW
+     - eco-01, partial run
 
 Views
 -----
+
+``make views`` writes the hand-off into one folder per revision and level,
+``REVISION/LEVEL``, from each level's final routed database, with a
+manifest that records the source and checksum of each file.
+The hub integrates the top, ``iwa``.
+The partitions' views are there for flat analysis of the block.
+The ECO revision's commit unit folder holds the base views.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Contents
+     - File
+     - Content
    * - LEF
-     - outline, signal pins with their exact shapes, VDD and VSS pins at the
-       bump sites, obstructions on M1 to M9
+     - ``LEVEL.lef``
+     - abstract for placement as a block, exact shapes within 1 um of the
+       edge
    * - Liberty
-     - SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), each
-       written in a session with that corner alone, from the functional
-       constraints without driving cells, with the clock latency included
-   * - netlist
-     - final Verilog of the top and each partition
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
+       (0.77 V, 0 C)
    * - SPEF
-     - each level, as extracted for sign-off
+     - ``LEVEL_CORNER.spef``
+     - extracted parasitics of the level's wires
+   * - netlist
+     - ``LEVEL.v``
+     - final netlist
    * - SDC
-     - one file for each mode (func and shift)
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - constraints of the two modes, in ps and fF
    * - GDS
-     - the merged layout of the top and its partitions
+     - ``LEVEL.gds``
+     - final layout, the top with its partitions merged in
 
-The kit's SRAM macros (fakeram_256x128, fakeregfile_64x64) have no layout and
-only a typical timing view.
-The GDS holds them as empty cells, and every timing figure that passes
-through them is an estimate.
+Each Liberty model is written in a session with its corner alone, from
+the final constraints without their driving cells, on the extracted
+parasitics and with propagated clocks.
+The kit's extraction rules hold one corner, so the three SPEF files of a
+level rest on the same rules.
 
-Hand-off
---------
+The top's views rest on its partitions' views and on the SRAM models.
 
-The hand-off is built by the Makefile from the routed databases.
-It contains the views above for two revisions, the base revision and the
-revision with both ECOs.
-For every level of each revision it also contains the sign-off record, and
-for each ECO its measured share of moved instances.
-A level whose sign-off has not passed is listed as such, with its open
-items.
+* The top's Liberty models time each partition through the partition's
+  Liberty model, as the top's layout run read it.
+  The base top rests on the base partitions, and the ECO top on the ECO
+  slice and the base commit unit.
+* The SRAM macros have typical timing views only.
+  Their slow and fast timing is the typical tables widened by the derates of
+  the constraints (0.90 early, 1.10 late), so figures through an SRAM
+  are estimates.
+* The top's Liberty models leave out the path exceptions between ``clk`` and
+  ``apb_clk``, so they can be tighter than the top's sign-off timing.
+* The top's SPEF holds the top's wires alone.
+  Flat analysis reads the partitions' SPEF files with it.
+* The SRAM macros have no layout in the kit, and the GDS holds them as empty
+  cells.
 
-.. list-table::
-   :header-rows: 1
+Open items
+----------
 
-   * - Figure measured so far
-     - Value
-     - Run
-   * - synthesized cells of the block
-     - 110,056 (4 x 16,277 + 32,887 + 12,061)
-     - first synthesis, ``make synth``
-   * - outline
-     - 455.184 x 227.928 um, 1.997:1
-     - route-04 and route-06
-   * - partition utilization, routed
-     - slice 46.0%, commit unit 45.5%
-     - route-06
-   * - clock insertion and skew at SS, flat over all levels
-     - 463.8 to 511.8 ps, 48.0 ps
-     - route-06, ``make check-clock-tree``
-   * - write interval, four ports at full rate
-     - 2.000 cycles
-     - testbench workload run
-
-The pin coordinates are those of the routed top's DEF, which
-``make final-iwa`` writes to ``build/flow/iwa/final.def``.
+* The release run, which rebuilds both revisions from a clean checkout and
+  judges all levels, has not been made, and the block is not yet signed
+  off.
+* The top's ECO revision has had partial sign-off runs only.
+  The last fails clocks, because the synchronizer's new flops take a clock
+  leaf's slew to 61.5 ps against 60 ps at three pins, and its DRC and LVS
+  were not run (run eco-01).
+* The abstract has no supply pin at the bump sites, which the hub's pads
+  need, and its VDD and VSS reach the edges on M1, M2, M7 and M8 alone.
+* The insertion from the ``apb_clk`` pin, the input transition and
+  capacitance of the clock pins, and the stitched scan chain lengths are
+  not recorded.
+* The delay from the ``scan_en`` pin to the scan flops is not timed in
+  either mode.
+* No halo or keep-out around the block in the hub has been set or checked.
+* Timing figures through an SRAM, at the block and in its views, rest on
+  typical-only macro models.

@@ -1,0 +1,34 @@
+VERSION 5.8 ;
+BUSBITCHARS "[]" ;
+DIVIDERCHAR "/" ;
+
+MACRO iwa
+  CLASS BLOCK ;
+  SIZE 20 BY 10 ;
+  PIN clk
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  0 2.976 0.084 3 ;
+    END
+  END clk
+  PIN ig0_valid
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  2.16 9.916 2.184 10 ;
+    END
+  END ig0_valid
+  PIN ig0_ready
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+  END ig0_ready
+  OBS
+    LAYER M5 ;
+      RECT  1 1 19 9 ;
+  END
+END iwa
+
+END LIBRARY
