@@ -63,7 +63,7 @@
       "+test=overflow_parity",
       "+test=errors_regs",
       "+test=same_line",
-      "+test=counterexamples"
+      "+test=counterexamples +late_stepping"
     ]
   },
   "spec": "doc/interface.rst",

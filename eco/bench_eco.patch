@@ -1,6 +1,6 @@
 --- a/tb/iwa_tb.sv
 +++ b/tb/iwa_tb.sv
-@@ -177,6 +177,7 @@
+@@ -177,9 +177,16 @@
    int nt_wait = 0;
    notice_log_t notice_log [$];
    longint alloc_times [longint][$];
@@ -8,7 +8,16 @@
    longint set_evict_times [int][$];
    longint slice_notice_times [NUM_SLICES][$];
  
-@@ -192,6 +193,8 @@
++  // The home agent's later stepping shows each notice one edge after the
++  // current stepping would, and its allocations are judged from that edge.
++  bit late_stepping = 1'b0;
++  longint nt_taken_edge = -1;
++  longint nt_shown_edge = -1;
++
+   // filter copy
+   logic [TAG_W-1:0] fm_tag [NUM_SLICES][SETS][WAYS];
+   bit fm_valid [NUM_SLICES][SETS][WAYS];
+@@ -192,6 +199,8 @@
    logic [31:0] scratch_value = '0;
    control_window_t enable_win [NUM_SLICES][$];
    control_window_t inject_win [NUM_SLICES][$];
@@ -17,7 +26,7 @@
  
    // expected counters since the last core reset
    longint exp_mem = 0;
-@@ -397,6 +400,32 @@
+@@ -397,6 +406,32 @@
      end
    endfunction
  
@@ -50,7 +59,7 @@
    // decision window
    function automatic bit notice_near(int slice, longint t0);
      for (int k = 0; k < slice_notice_times[slice].size(); k++) begin
-@@ -489,6 +518,8 @@
+@@ -489,6 +524,8 @@
      bit can_mem;
      bit bad_all;
      bit bad_any;
@@ -59,7 +68,7 @@
      int s = slice_of(writes[i].addr);
      int entry = int'(writes[i].trk[5:0]);
      int observed = (entry < CONFLICT_ENTRIES) ? CLASS_COHERENT : CLASS_MEMORY;
-@@ -504,6 +535,15 @@
+@@ -504,6 +541,15 @@
        why = "force_coherent is set";
      end
  
@@ -75,7 +84,7 @@
      enable_range(s, lo, hi, can_on, can_off);
      if (!can_on) begin
        must++;
-@@ -524,6 +564,17 @@
+@@ -524,6 +570,17 @@
      if (bad_all) parity_low++;
      if (bad_any) parity_high++;
  
@@ -93,7 +102,7 @@
      // same line in flight
      for (int k = 0; k < line_index[key].size(); k++) begin
        int j = line_index[key][k];
-@@ -670,6 +721,7 @@
+@@ -670,6 +727,7 @@
      end
      filter_clear();
      alloc_times.delete();
@@ -101,22 +110,51 @@
      set_evict_times.delete();
      control_value = '0;
      exp_mem = 0;
-@@ -962,8 +1014,12 @@
+@@ -962,20 +1020,31 @@
      entry.addr = n.addr;
      notice_log.push_back(entry);
      slice_notice_times[s].push_back(now_edge);
 -    if (n.alloc) alloc_times[longint'(n.addr)].push_back(now_edge);
 -    else set_evict_times[s * SETS + set_of(n.addr)].push_back(now_edge);
+-    filter_apply(n.alloc, n.addr, now_edge);
 +    if (n.alloc) begin
 +      alloc_times[longint'(n.addr)].push_back(now_edge);
 +      set_alloc_times[s * SETS + set_of(n.addr)].push_back(now_edge);
 +    end else begin
 +      set_evict_times[s * SETS + set_of(n.addr)].push_back(now_edge);
 +    end
-     filter_apply(n.alloc, n.addr, now_edge);
++
++    // filter copy, from the allocation's own edge
++    filter_apply(n.alloc, n.addr, (late_stepping && n.alloc) ? nt_shown_edge - 1 : now_edge);
    endfunction
  
-@@ -1050,6 +1106,14 @@
+   function automatic void notice_driver();
+     if (nt_state == NT_IDLE && stim.notice_q.size() > 0) begin
+       nt_cur = stim.notice_q.pop_front();
+       nt_wait = nt_cur.gap;
++      // a notice that follows one taken at the last edge is already an edge later
++      if (late_stepping && nt_taken_edge != now_edge - 1) nt_wait++;
+       nt_state = NT_WAIT;
+     end
+     if (nt_state == NT_WAIT) begin
+       if (nt_wait > 0) nt_wait--;
+-      else if (now_edge >= nt_cur.not_before) nt_state = NT_SHOW;
++      else if (now_edge >= nt_cur.not_before + longint'(late_stepping)) begin
++        nt_state = NT_SHOW;
++        nt_shown_edge = now_edge;
++      end
+     end
+     if (nt_state == NT_SHOW) begin
+       upd_valid = 1'b1;
+@@ -990,6 +1059,7 @@
+     end
+     if (upd_valid && upd_ready === 1'b1) begin
+       last_progress = now_edge;
++      nt_taken_edge = now_edge;
+       notice_accepted(nt_cur);
+       nt_state = NT_IDLE;
+     end
+@@ -1050,6 +1120,14 @@
  
    always @(posedge apb_rst_n) apb_release_cycle = apb_cycle;
  
@@ -131,7 +169,7 @@
    always @(negedge apb_clk) begin
      if (apb_checks_on && apb_rst_n && ($isunknown(apb_pready) || $isunknown(apb_pslverr)))
        fail("unknown value on pready or pslverr");
-@@ -2325,7 +2389,7 @@
+@@ -2423,7 +2501,7 @@
  
    // protocol errors and registers
    task automatic test_errors_regs();
@@ -140,7 +178,7 @@
      logic [11:0] counters [7] = '{REG_MEM_WRITES, REG_COH_WRITES, REG_OVERFLOW_EVENTS, REG_PARITY_ERRORS,
                                     REG_NOTICE_ERRORS, REG_INGRESS_ERRORS, REG_CPL_ERRORS};
      logic [39:0] line;
-@@ -3044,6 +3108,199 @@
+@@ -3142,6 +3220,360 @@
      case_bad_parity_way_free();
    endtask
  
@@ -337,27 +375,190 @@
 +    case_eco_force_coherent();
 +  endtask
 +
++  // tests/cases/eco_late_stepping.txt
++  // the allocation is made at edge a and taken at a + 1, and the write is decided at a + decided
++  task automatic late_notice_beside_write(logic [39:0] line, bit alloc, logic [39:0] notice_line, int decided,
++                                          int expected, string what, output int i);
++    int port = slice_of(line);
++    longint a = cycle + 10;
++
++    stim.push_write(port, line, 1'b0, 0, 0, a + decided - IDLE_DECISION, 1'b1);
++    stim.push_notice(alloc, notice_line, 0, a);
++    drain();
++    i = write_from(line, port);
++    expect_timing("write accepted", writes[i].t_first, a + decided - IDLE_DECISION);
++    expect_timing("notice taken", notice_edge(alloc, notice_line), a + 1);
++    if (expected != CLASS_EITHER)
++      expect_left(i, expected == CLASS_COHERENT, expected == CLASS_MEMORY, $sformatf("write decided at %s, %s", from_a(decided), what));
++  endtask
++
++  task automatic case_late_stepping();
++    localparam int LAST_DECISION = 7;
++
++    begin_scenario("late_stepping");
++    for (int s = 0; s < NUM_SLICES; s++) begin
++      string coherent_at = "";
++      string revoked_at = "";
++      string memory_at = "";
++      int set_edge = RECENT_ALLOC_EDGE + 1;
++      int i;
++      int x;
++      logic [39:0] line;
++
++      // allocation of its own line
++      for (int d = 0; d < LAST_DECISION; d++) begin
++        x = empty_set(s);
++        line = stim.fresh_line(s, x);
++        late_notice_beside_write(line, 1'b1, line, d, (d >= VIS_DECISION) ? CLASS_COHERENT : CLASS_EITHER,
++                                 $sformatf("allocation of its line in slice %0d", s), i);
++        if (writes[i].trk[5:0] < TRACKER_BASE) coherent_at = {coherent_at, " ", from_a(d)};
++        else if (writes[i].coherent) revoked_at = {revoked_at, " ", from_a(d)};
++        else memory_at = {memory_at, $sformatf(" %s (sent at %s)", from_a(d), from_a(int'(writes[i].t_egress - notice_edge(1'b1, line) + 1)))};
++      end
++      info($sformatf("%s: slice %0d, own line decided at%s went coherent, at%s was revoked, at%s stayed memory", scenario, s,
++                     coherent_at, (revoked_at == "") ? " no edge" : revoked_at, (memory_at == "") ? " no edge" : memory_at));
++
++      // allocation of another line of its set, coherent only when decided at a + 5
++      for (int d = 1; d <= LAST_DECISION; d++) begin
++        x = empty_set(s);
++        line = stim.fresh_line(s, x);
++        late_notice_beside_write(line, 1'b1, stim.fresh_line(s, x), d, (d == set_edge) ? CLASS_COHERENT : CLASS_MEMORY,
++                                 $sformatf("allocation of another line of its set in slice %0d", s), i);
++      end
++
++      // other sets, other slices and evictions stay on the memory path
++      x = empty_set(s);
++      line = stim.fresh_line(s, x);
++      late_notice_beside_write(line, 1'b1, stim.fresh_line(s, (x + 1) % SETS), set_edge, CLASS_MEMORY,
++                               "allocation in the next set", i);
++      x = empty_set(s);
++      line = stim.fresh_line(s, x);
++      late_notice_beside_write(line, 1'b1, stim.fresh_line((s + 1) % NUM_SLICES, x), set_edge, CLASS_MEMORY,
++                               "allocation in the same set of the next slice", i);
++      x = empty_set(s);
++      line = stim.fresh_line(s, x);
++      late_notice_beside_write(line, 1'b0, stim.fresh_line(s, x), set_edge, CLASS_MEMORY,
++                               "eviction of another line of its set", i);
++    end
++  endtask
++
++  // a burst of notices posted at once, in both steppings
++  task automatic late_driver_check();
++    localparam int BURST = 3;
++    longint taken [2][BURST];
++
++    for (int late = 0; late < 2; late++) begin
++      longint posted;
++      late_stepping = late[0];
++      wait_cycles(8);
++      posted = cycle;
++      for (int k = 0; k < BURST; k++) stim.push_notice(1'b1, stim.fresh_line(k % NUM_SLICES));
++      wait_notices_taken();
++      for (int k = 0; k < BURST; k++) taken[late][k] = notice_log[notice_log.size() - BURST + k].t - posted;
++    end
++    info($sformatf("%s: a burst of %0d notices was taken %0d to %0d edges after it was posted in the later stepping, %0d to %0d in the current one",
++                   scenario, BURST, taken[1][0], taken[1][BURST - 1], taken[0][0], taken[0][BURST - 1]));
++    for (int k = 0; k < BURST; k++) begin
++      if (taken[1][k] != taken[0][k] + 1)
++        fail($sformatf("bench: %s: notice %0d of a burst was taken %0d edges after it was posted in the later stepping and %0d in the current one",
++                       scenario, k, taken[1][k], taken[0][k]));
++    end
++  endtask
++
++  // Every port writes every fourth edge to a few sets, and allocations of the
++  // written lines and of other lines of their sets are made so that the writes
++  // are decided from one edge before to five edges after them.
++  task automatic late_stepping_traffic();
++    localparam int ROUNDS = 150;
++    localparam int HOT_SETS = 16;
++    logic [39:0] allocated [$];
++    longint base = cycle + 20;
++    longint next_notice = base;
++    int own = 0;
++    int same_set = 0;
++    int evicted = 0;
++    int first = writes.size();
++    int revoked = 0;
++    int coherent = 0;
++
++    begin_scenario("late_stepping_traffic");
++    late_driver_check();
++    for (int k = 0; k < ROUNDS; k++) begin
++      for (int p = 0; p < NUM_PORTS; p++) begin
++        longint t = base + 4 * k + p;
++        int s = stim.rand_range(0, NUM_SLICES - 1);
++        int x = stim.rand_range(0, HOT_SETS - 1);
++        int kind = stim.rand_range(0, 9);
++        longint a = t + IDLE_DECISION - stim.rand_range(-1, 5);
++        logic [39:0] line = stim.fresh_line(s, x);
++        bit fresh = 1'b1;
++
++        if (allocated.size() > 0 && stim.rand_range(0, 7) == 0) begin
++          line = allocated[stim.rand_range(0, allocated.size() - 1)];
++          fresh = 1'b0;
++        end
++        stim.push_write(p, line, 1'b0, 0, 0, t);
++        if (a < next_notice) continue;
++        if (kind < 4 && fresh) begin
++          stim.push_notice(1'b1, line, 0, a);
++          allocated.push_back(line);
++          own++;
++        end else if (kind < 8) begin
++          logic [39:0] other = stim.fresh_line(slice_of(line), set_of(line));
++          stim.push_notice(1'b1, other, 0, a);
++          allocated.push_back(other);
++          same_set++;
++        end else if (allocated.size() > 8) begin
++          stim.push_notice(1'b0, allocated.pop_front(), 0, a);
++          evicted++;
++        end else begin
++          continue;
++        end
++        next_notice = a + 2;
++      end
++    end
++    wait_ingress_taken();
++    wait_notices_taken();
++    drain();
++
++    for (int i = first; i < writes.size(); i++) begin
++      if (writes[i].trk[5:0] < TRACKER_BASE) coherent++;
++      else if (writes[i].coherent) revoked++;
++    end
++    info($sformatf("%s: %0d writes, %0d allocations of their lines, %0d of other lines of their sets and %0d evictions, with %0d writes coherent and %0d revoked",
++                   scenario, writes.size() - first, own, same_set, evicted, coherent, revoked));
++  endtask
++
++  task automatic test_late_stepping();
++    control_write(32'h0000_000F);
++    late_stepping = 1'b1;
++    case_late_stepping();
++    late_stepping_traffic();
++  endtask
++
    // plusargs, clocks and run
    initial begin
      real half;
-@@ -3141,7 +3398,7 @@
+@@ -3239,7 +3671,8 @@
      wait (booted);
      case (test_name)
        "workload", "filter_off", "core_reset", "apb_reset", "ct_pool", "sram_port", "notice_order",
 -      "stale_memory", "overflow_parity", "errors_regs", "same_line", "counterexamples", "review_cases": ;
-+      "stale_memory", "overflow_parity", "errors_regs", "same_line", "counterexamples", "review_cases", "eco_cases": ;
++      "stale_memory", "overflow_parity", "errors_regs", "same_line", "counterexamples", "review_cases", "eco_cases",
++      "late_stepping": ;
        default: begin
          fail($sformatf("unknown test %s", test_name));
          end_run();
-@@ -3242,6 +3499,7 @@
+@@ -3340,6 +3773,8 @@
      if (test_name == "counterexamples") begin
        test_counterexamples();
        test_review_cases();
 +      test_eco_cases();
++      if ($test$plusargs("late_stepping")) test_late_stepping();
        finish_test();
      end
    end
-@@ -3253,5 +3511,13 @@
+@@ -3351,5 +3786,21 @@
        finish_test();
      end
    end
@@ -366,6 +567,14 @@
 +    wait (booted);
 +    if (test_name == "eco_cases") begin
 +      test_eco_cases();
++      finish_test();
++    end
++  end
++
++  initial begin
++    wait (booted);
++    if (test_name == "late_stepping") begin
++      test_late_stepping();
 +      finish_test();
 +    end
 +  end
