@@ -122,9 +122,10 @@ commit-bench-faults:
 
 # The ECO revision: every run on the copy that eco-sources patches, with
 # logs in $(BENCH_DIR)/eco/logs. Its counterexamples run ends with the ECO
-# cases, which eco_cases also runs alone.
+# cases, which eco_cases also runs alone, and late_stepping has the home
+# agent post its notices a cycle late.
 ECO_BENCH_PATCH ?= eco/bench_eco.patch
-ECO_BENCH_TESTS ?= $(BENCH_TESTS)
+ECO_BENCH_TESTS ?= $(BENCH_TESTS) late_stepping
 
 # file list of a patched copy of rtl and tb: $(call eco_file_list,COPY,LIST)
 eco_file_list = { echo $(1)/rtl/iwa_pkg.sv; ls $(1)/rtl/*/*.sv | LC_ALL=C sort; sed "s|^|$(1)/|" $(1)/tb/iwa_tb.f; \
@@ -147,8 +148,11 @@ eco-bench: eco-sources
 
 # With one RTL patch of eco/ left out, and the testbench patch and the other
 # RTL patches applied, eco_cases must fail a check of that patch's scenario.
+# With every patch applied and then a planted fault of tests/cases/eco_*.patch,
+# late_stepping must fail a check of its own.
 ECO_RTL_PATCHES = $(filter-out eco/bench_%.patch $(ECO_BENCH_PATCH),$(sort $(wildcard eco/*.patch)))
 ECO_SCENARIOS ?= slice_recent_allocation:eco_recent_allocation top_force_coherent:eco_force_coherent
+ECO_FAULTS := $(sort $(wildcard tests/cases/eco_*.patch))
 
 eco-bench-faults:
 	@test -f $(ECO_BENCH_PATCH) || { echo "$(ECO_BENCH_PATCH) is missing"; exit 1; }
@@ -174,5 +178,23 @@ eco-bench-faults:
 	    echo "$$name left out: no check of scenario $$scenario failed"; grep -m 3 '^BENCH FAIL' $$dir/sim.log | cut -c 1-200; failed=1; \
 	  else \
 	    echo "$$name left out: caught"; grep -m 3 "^BENCH FAIL.* $$scenario: " $$dir/sim.log | cut -c 1-200 | sed 's/^/  /'; \
+	  fi; \
+	done; \
+	for fault in $(ECO_FAULTS); do \
+	  name=$$(basename $$fault .patch); dir=$(BENCH_DIR)/eco/faults/$$name; \
+	  rm -rf $$dir; mkdir -p $$dir; cp -r rtl tb $$dir/; applied=1; \
+	  for patch in $(ECO_BENCH_PATCH) $(ECO_RTL_PATCHES) $$fault; do \
+	    patch -s -t -p1 -d $$dir < $$patch >> $$dir/patch.log 2>&1 || { echo "$$name: $$patch did not apply"; applied=0; break; }; \
+	  done; \
+	  if [ $$applied = 0 ]; then failed=1; continue; fi; \
+	  $(call eco_file_list,$$dir,$$dir/files.f); \
+	  poppy sim -f $$dir/files.f --top iwa_tb --timescale 1ns/1ps --threads 1 --build-threads $(BENCH_JOBS) \
+	    --cache $$dir/poppy +test=late_stepping +seed=$(SEED) +period_ns=$(PERIOD_NS) > $$dir/sim.log 2>&1; \
+	  if grep -q '^BENCH PASS' $$dir/sim.log; then \
+	    echo "$$name: the late_stepping run passed"; failed=1; \
+	  elif ! grep -q '^BENCH FAIL.* late_stepping: ' $$dir/sim.log; then \
+	    echo "$$name: no check of the late_stepping run failed"; tail -5 $$dir/sim.log; failed=1; \
+	  else \
+	    echo "$$name: caught"; grep -m 3 '^BENCH FAIL.* late_stepping: ' $$dir/sim.log | cut -c 1-200 | sed 's/^/  /'; \
 	  fi; \
 	done; exit $$failed
