@@ -513,13 +513,53 @@ Decisions registered at a + 3 or earlier, or at a + 5 or later, are not
 affected by it, apart from the notice visibility contract for the notice's
 own line.
 Evictions, and allocations to other sets or slices, have no such effect.
-The rule covers a later stepping of the home agent, which posts its
-notices one cycle later.
-
 A write to an idle slice is decided five edges after its first beat is
 accepted, so the rule takes the write accepted at a - 1.
 Run eco_cases moves the write from a - 4 to a + 2 in every slice and finds
 it coherent at a - 1 only.
+
+Later stepping of the home agent
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The home agent's next stepping shows each notice on the update port one
+cycle later than the current stepping, in the same order and with the same
+handshake.
+An allocation that the home agent makes at edge a is then taken at edge
+a + 1.
+For such an allocation the ECO revision guarantees that every decision
+registered at edge a + 4 or later honours it for its own line, and that
+every write of the same slice and set decided at exactly edge a + 5 goes
+coherent.
+No memory-path line of the allocated address is transferred at edge a + 10
+or later, because V is counted from the edge at which the notice is taken.
+Note that V = 9 does not hold from edge a in either revision, since a
+memory-path write of the line decided at edge a is transferred at a + 9.
+
+The ECO revision's counterexamples run ends with this stepping
+(``+late_stepping``), and ``make eco-bench`` also runs it alone as
+late_stepping.
+Its bench model takes each allocation into the filter copy at its true
+time, edge a, and judges the set rule and V from the edge at which the
+notice is taken.
+In every slice it makes an allocation at a and checks writes of the same
+line decided from a to a + 6, writes of another line of the same set decided
+from a + 1 to a + 7, and at a + 5 an allocation to the next set, one to the
+same set of the next slice and an eviction, which must leave the write on
+the memory path.
+Its traffic then makes 600 writes to 16 sets per slice with allocations from
+one edge before to five edges after each decision.
+
+The base revision is built for the current stepping, and late_stepping is
+in the ECO revision's list only.
+Run on the base RTL with the same testbench it fails four checks, one in
+each slice, all on the set rule.
+Every check of the allocated line passes there too, because a notice taken
+at edge t is already compared with the decision registered at t + 3, which
+uses up that spare edge.
+The first failure is at edge 1136 in slice 0: a write to another line of
+the allocated set, accepted at 1100 and decided at 1105 with the allocation
+made at 1100 and taken at 1101, leaves on the memory path where it must go
+coherent.
 
 FORCE_COHERENT
 ~~~~~~~~~~~~~~
