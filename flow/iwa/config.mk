@@ -35,9 +35,10 @@ export PLACE_DENSITY = 0.60
 
 # Every scan pin of the top stands at the southwest corner. Each of the top's
 # own chains starts on a flop beside its scan_in pin, and each chain through a
-# partition ends on a top flop beside the partition's pin.
+# partition starts and ends on a top flop beside the top's pins.
 export SCAN_CHAIN_HEADS = 1
 export SCAN_PARTITION_TAILS = 1
+export SCAN_PARTITION_HEADS = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place_top.tcl
 
 # repair

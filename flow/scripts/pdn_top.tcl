@@ -4,8 +4,9 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # rails in the channels, M7 to M9 over the whole die; M8 and M9 carry power
-# alone, so their straps stand at the pitch of M7's
-define_pdn_grid -name core -voltage_domains CORE
+# alone, so their straps stand at the pitch of M7's. The M9 straps are the
+# block's supply pins, where the hub's bumps land.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 # The rows run to the die edge, so the straps do too; stopped short, they left
