@@ -62,7 +62,7 @@ $(ECO_BUILD)/cones/$(1)/patch.tcl: $(SYNTH_BUILD)/$(1)/netlist.v $(ECO_SYNTH)/$(
 	@mkdir -p $$(@D)
 	python3 scripts/eco_cones.py $$(foreach library,$$(call eco_liberty,$(1)),--liberty $$(library)) \
 		--base $(SYNTH_BUILD)/$(1)/netlist.v --eco $(ECO_SYNTH)/$(1)/netlist.v \
-		--layout $(call eco_base,$(1))/6_final.v --ignore 'port scan_out*' --prefix eco_$(call eco_tag,$(1)) \
+		--layout $(call eco_base,$(1))/6_final.v --ignore 'port scan_out*' --ignore '*/scan_in*' --prefix eco_$(call eco_tag,$(1)) \
 		--patch $$@.tmp --report $$(@D)/report.txt > $$(@D)/cones.log 2>&1 || { tail -5 $$(@D)/cones.log; exit 1; }
 	mv $$@.tmp $$@
 
@@ -132,7 +132,7 @@ eco-cones-bad-case: $(ECO_FLOW)/iwa_slice/final.def
 	mkdir -p $(ECO_BUILD)/cones/bad-case
 	if python3 scripts/eco_cones.py $(foreach library,$(SYNTH_LIBS),--liberty $(library)) \
 		--base $(SYNTH_BUILD)/iwa_slice/netlist.v --eco $(ECO_SYNTH)/iwa_slice/netlist.v \
-		--layout $(ECO_FLOW)/iwa_slice/final.v --ignore 'port scan_out*' \
+		--layout $(ECO_FLOW)/iwa_slice/final.v --ignore 'port scan_out*' --ignore '*/scan_in*' \
 		--patch $(ECO_BUILD)/cones/bad-case/patch.tcl --report $(ECO_BUILD)/cones/bad-case/report.txt \
 		> $(ECO_BUILD)/cones/bad-case/cones.log 2>&1; then \
 		echo "eco_cones.py took a layout that is not the base"; exit 1; fi
