@@ -35,17 +35,18 @@ export PLACE_DENSITY = 0.60
 
 # Every scan pin of the top stands at the southwest corner. Each of the top's
 # own chains starts on a flop beside its scan_in pin, and each chain through a
-# partition starts and ends on a top flop beside the top's pins.
+# partition ends on a top flop beside the partition's pin.
 export SCAN_CHAIN_HEADS = 1
 export SCAN_PARTITION_TAILS = 1
-export SCAN_PARTITION_HEADS = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place_top.tcl
 
 # repair
 # The ingress control paths from the north pins read 10 ps worse at sign-off
 # than in the flow, and 19 ps worse again flat, where the port budgets count
-# from the mean arrival over the partitions' registers too.
-export SETUP_SLACK_MARGIN = 30
+# from the mean arrival over the partitions' registers too. The scan inputs
+# of the commit unit's chains, 330 um from their pins, read 19 ps worse at
+# sign-off, and at a margin of 30 ps repair left one at +12.8 ps in the flow.
+export SETUP_SLACK_MARGIN = 50
 
 # routing
 export MAX_ROUTING_LAYER = M7

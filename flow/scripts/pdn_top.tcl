@@ -24,11 +24,14 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # Slices have their supply pins on M5 and keep M6 for the top's eastbound
 # data, but the top's IR run feeds each slice through the short lengths of
 # its 0.12 um M5 pins between these straps: at 8.64 um and 4.32 um pitch they
-# dropped 4.9% and 2.9%, so the straps take a third of the M6 tracks. The kit's rules want M6 to M7 cuts further
-# apart than pdngen puts them.
+# dropped 4.9% and 2.9%, so the straps stand at 2.16 um. At 0.288 um wide
+# they took a third of the M6 tracks, and the global router ran short over
+# the last slice, where the data of three ports crosses; at 0.160 um they
+# take a fifth. The kit's rules want M6 to M7 cuts further apart than
+# pdngen puts them.
 define_pdn_grid -name slice -voltage_domains CORE -macro -cells iwa_slice \
   -halo {0.5 0.5 0.5 0.5}
-add_pdn_stripe -grid slice -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 1.08
+add_pdn_stripe -grid slice -layer M6 -width 0.160 -spacing 0.096 -pitch 2.16 -offset 1.08
 add_pdn_connect -grid slice -layers {M5 M6}
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.078 0.078}
 

@@ -175,7 +175,6 @@ for {set p 0} {$p < 3} {incr p} {
   # clear of the partitions' 1 um halo
   set left [expr {[microns [$west xMax]] + 1.5}]
   set right [expr {[microns [$east xMin]] - 1.5}]
-  set next_x [dict create]
   foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
     if {[string first "g_port\[$p\].u_ingress.channel_" $name] != 0
@@ -208,21 +207,12 @@ for {set p 0} {$p < 3} {incr p} {
     if {$pin_y eq ""} {
       continue
     }
+    # Registers of neighbouring pins take turns across the channel's width,
+    # so that their pins do not crowd one side of it.
     set row [expr {int(($pin_y - $row_base) / $row_height)}]
     set width [microns [[$inst getMaster] getWidth]]
-    set x [expr {[dict exists $next_x $row] ? [dict get $next_x $row] : $left}]
-    if {$x + $width > $right} {
-      # a full row spills into the rows above and below
-      foreach step {1 -1 2 -2 3 -3} {
-        set other [expr {$row + $step}]
-        set x [expr {[dict exists $next_x $other] ? [dict get $next_x $other] : $left}]
-        if {$x + $width <= $right} {
-          set row $other
-          break
-        }
-      }
-    }
-    dict set next_x $row [expr {$x + $width}]
+    set column [expr {$stage_count % 4}]
+    set x [expr {$left + $column * ($right - $left - $width) / 3.0}]
     $inst setLocation [dbu $x] [dbu [expr {$row_base + $row * $row_height}]]
     $inst setPlacementStatus LOCKED
     lappend moved $inst
@@ -232,9 +222,45 @@ for {set p 0} {$p < 3} {incr p} {
 }
 utl::info FLW 944 "$stage_count channel stage registers placed level with their commit unit pins"
 
+# The incremental placement's repair took out the buffer of ig0_last, and
+# sign-off wants a buffer at every port that switches, so each signal port's
+# buffer is held from here on, and a port left without one gets one back.
+proc port_buffer {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  set cells [lsort -unique [lmap iterm [$net getITerms] {$iterm getInst}]]
+  if {[llength $cells] == 1 && [regexp {^(BUF|HB)} [[[lindex $cells 0] getMaster] getName]]} {
+    return [lindex $cells 0]
+  }
+  return NULL
+}
+set signal_ports [lsearch -all -inline -not -regexp [lmap bterm [$block getBTerms] {$bterm getName}] \
+  {^(clk|apb_clk|scan_in\[.*|scan_out\[.*|VDD|VSS)$}]
+foreach name $signal_ports {
+  set buffer [port_buffer [$block findBTerm $name]]
+  if {$buffer ne "NULL"} {
+    $buffer setDoNotTouch 1
+  }
+}
+
 # the rest of the placement makes room around them
 global_placement -incremental -density $::env(PLACE_DENSITY) -routability_driven -timing_driven
 foreach inst $moved {
   $inst setPlacementStatus PLACED
   $inst setLocation {*}[dict get $target $inst]
+}
+
+set restored 0
+foreach name $signal_ports {
+  set bterm [$block findBTerm $name]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL" || [port_buffer $bterm] ne "NULL"} {
+    continue
+  }
+  set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [[$bterm getNet] getName] \
+    -buffer_name port_buffer_$restored -net_name port_buffered_$restored]
+  set_dont_touch $buffer
+  incr restored
+  utl::info FLW 945 "$name had lost its port buffer; one is back"
 }

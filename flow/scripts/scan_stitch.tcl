@@ -154,58 +154,6 @@ if {[info exists ::env(SCAN_PARTITION_TAILS)] && $::env(SCAN_PARTITION_TAILS)} {
   }
 }
 
-# A chain that passes through a partition starts at the top's scan_in pin,
-# which may stand far from the partition's own pin. Its head is the top flop
-# of the same clock nearest the top's pin, so the port is loaded from close
-# by within its input budget and the long wire to the partition starts at a
-# register and has the whole cycle. From scan_in[9] to the commit unit the
-# port's 445 ps left 6.6 ps too little for 330 um of buffered wire.
-set heads_in {}
-if {[info exists ::env(SCAN_PARTITION_HEADS)] && $::env(SCAN_PARTITION_HEADS)} {
-  foreach bterm [$block getBTerms] {
-    if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index] || $index in $chains} {
-      continue
-    }
-    # forward through the port's buffers to the partition's pin
-    set net [$bterm getNet]
-    set load NULL
-    while {$net ne "NULL"} {
-      set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] \
-        {expr {[$iterm isInputSignal] ? $iterm : ""}}] {}]
-      if {[llength $loads] != 1} {
-        break
-      }
-      set candidate [lindex $loads 0]
-      if {[[[$candidate getInst] getMaster] isBlock]} {
-        set load $candidate
-        break
-      }
-      if {![regexp {^(BUF|HB)} [[[$candidate getInst] getMaster] getName]]} {
-        break
-      }
-      set net [[[$candidate getInst] findITerm Y] getNet]
-    }
-    if {$load eq "NULL"} {
-      continue
-    }
-    set flops [dict get $groups clk]
-    set best ""
-    set best_distance 0
-    foreach inst $flops {
-      if {[string match *stage* [$inst getName]]} {
-        continue
-      }
-      set d [distance $inst $bterm]
-      if {$best eq "" || $d < $best_distance} {
-        set best $inst
-        set best_distance $d
-      }
-    }
-    dict set groups clk [lsearch -all -inline -not -exact $flops $best]
-    dict set heads_in $index [list $best $load]
-  }
-}
-
 # chains per clock, in proportion to the flops and at least one each, with
 # apb_clk last
 set clocks [lsort [dict keys $groups]]
@@ -316,20 +264,6 @@ foreach clock $clocks {
     set_dont_touch $buffer
     utl::info FLW 934 "chain $index on $clock: [llength $order] flops"
   }
-}
-
-# heads of the chains through partitions
-dict for {index head} $heads_in {
-  lassign $head inst load
-  [$inst findITerm SI] connect [$load getNet]
-  set head_net [[$inst findITerm QN] getNet]
-  if {$head_net eq "NULL"} {
-    set head_net [odb::dbNet_create $block "scan_head_$index"]
-    [$inst findITerm QN] connect $head_net
-  }
-  $load disconnect
-  $load connect $head_net
-  utl::info FLW 936 "chain $index: [$inst getName] before [[$load getInst] getName]/[[$load getMTerm] getName]"
 }
 
 # tails of the chains through partitions
