@@ -137,11 +137,14 @@ proc scan_loads {net} {
 }
 
 proc attach {iterm net} {
+  set held [[$iterm getInst] isDoNotTouch]
+  [$iterm getInst] setDoNotTouch 0
   if {[$iterm getNet] ne "NULL"} {
     lappend ::touched_nets [$iterm getNet]
     $iterm disconnect
   }
   $iterm connect $net
+  [$iterm getInst] setDoNotTouch $held
   lappend ::touched_nets $net
 }
 
@@ -192,11 +195,19 @@ foreach record $records {
       set net [$iterm getNet]
       set name [lindex $replacement 1]
       set prior [odb::dbNet_create $block [stored ${name}_prior]]
+      # A port buffer is held against repair, not against the ECO, which only
+      # moves its output to a net of its own.
+      set held [[$iterm getInst] isDoNotTouch]
+      [$iterm getInst] setDoNotTouch 0
       $iterm disconnect
       $iterm connect $prior
+      [$iterm getInst] setDoNotTouch $held
       foreach load [scan_loads $net] {
+        set load_held [[$load getInst] isDoNotTouch]
+        [$load getInst] setDoNotTouch 0
         $load disconnect
         $load connect $prior
+        [$load getInst] setDoNotTouch $load_held
       }
       dict set new_nets $name $net
       lappend touched_nets $net $prior
@@ -209,8 +220,7 @@ foreach record $records {
       set scan [scan_loads $net]
       foreach iterm [$net getITerms] {
         if {![$iterm isOutputSignal] && [lsearch -exact $scan $iterm] < 0} {
-          $iterm disconnect
-          $iterm connect $moved
+          attach $iterm $moved
         }
       }
       lappend touched_nets $net
