@@ -143,22 +143,23 @@ $(SIGNOFF_RUNS)/eco-iwa_slice: $(SIGNOFF_RUNS)/layout-eco-iwa_slice
 $(SIGNOFF_RUNS)/eco-iwa: $(SIGNOFF_RUNS)/layout-eco-iwa $(SIGNOFF_RUNS)/eco-iwa_slice $(SIGNOFF_RUNS)/base-iwa_commit
 	$(call signoff_part,eco-iwa,$(SIGNOFF) run signoff/iwa.toml -D revision=eco $(signoff_record))
 
-# The release bars, each in a folder of its own, beside the plain run of the
-# same level. The top's check of its levels reads the partitions' plain runs.
-$(SIGNOFF_RUNS)/release-base-iwa_slice: $(SIGNOFF_RUNS)/layout-iwa_slice
+# The release bars, each in a folder of its own, after the plain run of the
+# same level, whose figures a run with SIGNOFF_RECORD=1 records first. The
+# top's check of its levels reads the partitions' plain runs.
+$(SIGNOFF_RUNS)/release-base-iwa_slice: $(SIGNOFF_RUNS)/base-iwa_slice
 	$(call signoff_part,release-base-iwa_slice,$(SIGNOFF) run signoff/iwa_slice.toml --release --out $(RELEASE_BUILD)/iwa_slice)
 
-$(SIGNOFF_RUNS)/release-base-iwa_commit: $(SIGNOFF_RUNS)/layout-iwa_commit
+$(SIGNOFF_RUNS)/release-base-iwa_commit: $(SIGNOFF_RUNS)/base-iwa_commit
 	$(call signoff_part,release-base-iwa_commit,$(SIGNOFF) run signoff/iwa_commit.toml --release --out $(RELEASE_BUILD)/iwa_commit)
 
-$(SIGNOFF_RUNS)/release-base-iwa: $(SIGNOFF_RUNS)/layout-iwa $(SIGNOFF_RUNS)/base-iwa_slice $(SIGNOFF_RUNS)/base-iwa_commit
+$(SIGNOFF_RUNS)/release-base-iwa: $(SIGNOFF_RUNS)/base-iwa
 	$(call signoff_part,release-base-iwa,$(SIGNOFF) run signoff/iwa.toml --release --out $(RELEASE_BUILD)/iwa)
 
-$(SIGNOFF_RUNS)/release-eco-iwa_slice: $(SIGNOFF_RUNS)/layout-eco-iwa_slice
+$(SIGNOFF_RUNS)/release-eco-iwa_slice: $(SIGNOFF_RUNS)/eco-iwa_slice
 	$(call signoff_part,release-eco-iwa_slice,$(SIGNOFF) run signoff/iwa_slice.toml -D revision=eco --release \
 		--out $(RELEASE_BUILD)/iwa_slice-eco)
 
-$(SIGNOFF_RUNS)/release-eco-iwa: $(SIGNOFF_RUNS)/layout-eco-iwa $(SIGNOFF_RUNS)/eco-iwa_slice $(SIGNOFF_RUNS)/base-iwa_commit
+$(SIGNOFF_RUNS)/release-eco-iwa: $(SIGNOFF_RUNS)/eco-iwa
 	$(call signoff_part,release-eco-iwa,$(SIGNOFF) run signoff/iwa.toml -D revision=eco --release --out $(RELEASE_BUILD)/iwa-eco)
 
 # the project's own checks of each revision, and the ECOs' moved shares
