@@ -919,6 +919,12 @@ The drops of the levels add, so the limit is split between them.
 Inside a partition, the SRAM supply pins on M4 are crossed by M5 straps.
 The top's grid uses M8 and M9 over the whole die and joins the partitions'
 supply pins through M7 and M6 straps in macro grids.
+Over the slices the M6 straps stand at 2.16 um, because the slices' 0.12 um
+M5 pins carry their current only between two straps (at 4.32 um the top's
+drop was 2.9%).
+They are 0.160 um wide, so that each pair takes a fifth of the M6 tracks,
+which the data of ports 0 to 2 needs over the last slice.
+The M9 straps are the block's supply pins.
 
 Bump pitch
 ~~~~~~~~~~
