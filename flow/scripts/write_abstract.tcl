@@ -187,6 +187,86 @@ if {$corner eq "slow"} {
   if {[dict size $joined] > 0} {
     utl::error FLW 941 "abstract: no port found for pins [dict keys $joined]"
   }
+  # A block whose supply pins are the straps of one layer over its whole
+  # area (the top's M9) keeps every strap as a pin shape, where the
+  # abstract keeps one, and its obstruction on that layer leaves them free.
+  if {[info exists ::env(ABSTRACT_SUPPLY_LAYER)]} {
+    set supply_layer $::env(ABSTRACT_SUPPLY_LAYER)
+    set straps [dict create]
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getSigType] ni {POWER GROUND}} {
+        continue
+      }
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          if {[[$box getTechLayer] getName] ne $supply_layer} {
+            continue
+          }
+          dict lappend straps [$bterm getName] [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
+            {format %.3f [expr {double($value) / $units}]}]
+        }
+      }
+    }
+    if {[dict size $straps] == 0} {
+      utl::error FLW 942 "abstract: no supply pin shape on $supply_layer"
+    }
+    set all_straps [concat {*}[dict values $straps]]
+    set supplied {}
+    set section ""
+    set pin ""
+    foreach line $result {
+      set words [regexp -all -inline {\S+} $line]
+      switch -- [lindex $words 0] {
+        PIN {
+          set section pin
+          set pin [lindex $words 1]
+        }
+        OBS { set section obs }
+        LAYER { set layer [lindex $words 1] }
+        PORT {
+          lappend supplied $line
+          if {$section eq "pin" && [dict exists $straps $pin]} {
+            lappend supplied "      LAYER $supply_layer ;"
+            foreach rect [lsort -unique [dict get $straps $pin]] {
+              lappend supplied "        RECT  [join $rect { }] ;"
+            }
+          }
+          continue
+        }
+        RECT {
+          if {$section eq "obs" && $layer eq $supply_layer} {
+            set pieces [list [lrange $words 1 4]]
+            foreach strap $all_straps {
+              lassign $strap sx0 sy0 sx1 sy1
+              set next {}
+              foreach piece $pieces {
+                lassign $piece x0 y0 x1 y1
+                if {$sx1 <= $x0 || $sx0 >= $x1 || $sy1 <= $y0 || $sy0 >= $y1} {
+                  lappend next $piece
+                  continue
+                }
+                if {$x0 < $sx0} { lappend next [list $x0 $y0 $sx0 $y1] }
+                if {$sx1 < $x1} { lappend next [list $sx1 $y0 $x1 $y1] }
+                set mx0 [expr {max($x0, $sx0)}]
+                set mx1 [expr {min($x1, $sx1)}]
+                if {$y0 < $sy0} { lappend next [list $mx0 $y0 $mx1 $sy0] }
+                if {$sy1 < $y1} { lappend next [list $mx0 $sy1 $mx1 $y1] }
+              }
+              set pieces $next
+            }
+            foreach piece $pieces {
+              lappend supplied "     RECT  [join $piece { }] ;"
+            }
+            continue
+          }
+        }
+      }
+      lappend supplied $line
+    }
+    set result $supplied
+    puts "abstract: [llength $all_straps] supply straps on $supply_layer kept as pin shapes"
+  }
+
   set sink [open $lef w]
   puts -nonewline $sink [join $result "\n"]
   close $sink
