@@ -54,7 +54,8 @@ $(call views_record,$(1),$(2)): $(wildcard $(call views_inputs,$(1),$(2))) $(VIE
 		--output $(call views_work,$(1),$(2))/inputs.json $(call views_inputs,$(1),$(2))
 	ln -s $(call views_db,$(1),$(2))/$(VIEWS_STAGE).odb $(call views_db,$(1),$(2))/$(VIEWS_STAGE).sdc $(call views_results,$(1),$(2))/
 	$(foreach corner,$(VIEWS_CORNERS),$$(call views_run,$(1),$(2),write_abstract,abstract_$(corner),CORNERS=$(corner) \
-		ABSTRACT_STAGE=$(VIEWS_STAGE) ABSTRACT_DIR=$(call views_out,$(1),$(2)) ABSTRACT_LEF_TCL=$(PROJECT_DIR)/tools/abstract_lef.tcl) && \
+		ABSTRACT_STAGE=$(VIEWS_STAGE) ABSTRACT_DIR=$(call views_out,$(1),$(2)) ABSTRACT_LEF_TCL=$(PROJECT_DIR)/tools/abstract_lef.tcl \
+		$(if $(filter iwa,$(2)),ABSTRACT_SUPPLY_LAYER=M9)) && \
 		cp $(call views_results,$(1),$(2))/views_$(VIEWS_STAGE).spef $(call views_out,$(1),$(2))/$(2)_$(corner).spef &&) true
 	$(foreach mode,$(VIEWS_MODES),$$(call views_run,$(1),$(2),write_views,views_$(mode),VIEWS_STAGE=$(VIEWS_STAGE) VIEWS_MODE=$(mode) \
 		VIEWS_SPEF=$(call views_results,$(1),$(2))/views_$(VIEWS_STAGE).spef VIEWS_SDC=$(call views_out,$(1),$(2))/$(2)_$(mode).sdc) &&) true
