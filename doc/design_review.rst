@@ -152,11 +152,11 @@ A later change to the architecture is reviewed in the same way.
      - Partly met.
        The eastbound data crosses the slices on M6 and every top run routed
        with no DRC marker.
-       Global routing still ends with 66 overflow edges at the
-       top (run route-06), single gcells at the M7 strap via stacks along
-       the north edge and over the slices, where the M6 straps into the
-       slices take a third of the tracks (runs ``route-05.rst`` and
-       ``route-06.rst``).
+       Run route-08 took the top's global-route overflow from 60 edges to
+       1, by placing each port's channel stage beside its commit unit pins
+       and by narrowing the slice grid's M6 straps to a fifth of the
+       tracks; the last edge lies in the north channel at an M7 strap's via
+       stacks and is listed open (``route-08.rst``).
    * - 11
      - The top's 2.0% of IR drop needs a fine feed over the commit unit,
        where the regfiles alone give about 4.9 W/mm2.
