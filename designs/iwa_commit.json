@@ -23,47 +23,15 @@
     "sync": true
   },
   "bench": {
-    "top": "iwa_tb",
+    "top": "iwa_commit_tb",
     "files": [
-      "rtl/common/iwa_reset_sync.sv",
-      "rtl/common/iwa_sync.sv",
-      "rtl/common/iwa_sram_256x128.sv",
-      "rtl/slice/iwa_slice_fifo.sv",
-      "rtl/slice/iwa_slice_conflict.sv",
-      "rtl/slice/iwa_slice_tracker.sv",
-      "rtl/slice/iwa_slice_notice_queue.sv",
-      "rtl/slice/iwa_slice_filter.sv",
-      "rtl/slice/iwa_slice.sv",
-      "rtl/top/iwa_event_counter.sv",
-      "rtl/top/iwa_core_registers.sv",
-      "rtl/top/iwa_apb_registers.sv",
-      "rtl/top/iwa_apb_slave.sv",
-      "rtl/top/iwa_bridge_fifo.sv",
-      "rtl/top/iwa_ingress.sv",
-      "rtl/top/iwa_header_arbiter.sv",
-      "rtl/top/iwa_header_crossbar.sv",
-      "rtl/top/iwa_update_router.sv",
-      "rtl/top/iwa_completion_router.sv",
-      "rtl/top/iwa_release_router.sv",
-      "rtl/top/iwa.sv",
-      "tb/iwa_tb_pkg.sv",
-      "tb/iwa_tb.sv"
+      "tb/iwa_commit_tb.sv"
     ],
     "inc": [],
-    "instance": "dut.u_commit",
     "plusargs": [
       "+test=workload",
-      "+test=filter_off",
-      "+test=core_reset",
-      "+test=apb_reset",
-      "+test=ct_pool",
-      "+test=sram_port",
-      "+test=notice_order",
-      "+test=stale_memory",
-      "+test=overflow_parity",
-      "+test=errors_regs",
-      "+test=same_line",
-      "+test=counterexamples"
+      "+seed=1",
+      "+seed=2"
     ]
   },
   "spec": "doc/interface.rst",

@@ -35,8 +35,45 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops after the floorplan, and the chains are stitched after global placement"
 
-# the commit unit on its own, with every slot driven through the cases that the top reaches only by chance
+# the whole top around the commit unit, with the slices' real decisions and revokes
 [[extra_bench]]
-top = "iwa_commit_tb"
-files = ["tb/iwa_commit_tb.sv"]
-plusargs = ["+seed=1", "+seed=2"]
+top = "iwa_tb"
+files = [
+  "rtl/common/iwa_reset_sync.sv",
+  "rtl/common/iwa_sync.sv",
+  "rtl/common/iwa_sram_256x128.sv",
+  "rtl/slice/iwa_slice_fifo.sv",
+  "rtl/slice/iwa_slice_conflict.sv",
+  "rtl/slice/iwa_slice_tracker.sv",
+  "rtl/slice/iwa_slice_notice_queue.sv",
+  "rtl/slice/iwa_slice_filter.sv",
+  "rtl/slice/iwa_slice.sv",
+  "rtl/top/iwa_event_counter.sv",
+  "rtl/top/iwa_core_registers.sv",
+  "rtl/top/iwa_apb_registers.sv",
+  "rtl/top/iwa_apb_slave.sv",
+  "rtl/top/iwa_bridge_fifo.sv",
+  "rtl/top/iwa_ingress.sv",
+  "rtl/top/iwa_header_arbiter.sv",
+  "rtl/top/iwa_header_crossbar.sv",
+  "rtl/top/iwa_update_router.sv",
+  "rtl/top/iwa_completion_router.sv",
+  "rtl/top/iwa_release_router.sv",
+  "rtl/top/iwa.sv",
+  "tb/iwa_tb_pkg.sv",
+  "tb/iwa_tb.sv",
+]
+plusargs = [
+  "+test=workload",
+  "+test=filter_off",
+  "+test=core_reset",
+  "+test=apb_reset",
+  "+test=ct_pool",
+  "+test=sram_port",
+  "+test=notice_order",
+  "+test=stale_memory",
+  "+test=overflow_parity",
+  "+test=errors_regs",
+  "+test=same_line",
+  "+test=counterexamples",
+]

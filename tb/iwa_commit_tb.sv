@@ -4,6 +4,7 @@ module iwa_commit_tb;
   import iwa_pkg::*;
 
   localparam int LAPS_DEFAULT = 64;
+  localparam int WORKLOAD_LAPS = 32;
   localparam int SEGMENT_CYCLES = 300;
   localparam int FAIL_LIMIT = 10;
   localparam int EXPECT_DEPTH = 8;
@@ -90,6 +91,16 @@ module iwa_commit_tb;
     .eg1_credit  (eg_credit[1])
   );
 
+  // headers arrive with their first beats
+  // a slot's header and first-beat flags are then set at one edge and cleared by one start, so a fault that sets
+  // or keeps only one of them never changes when the line is ready, and no port can show it
+  // these assertions fail wherever that pairing breaks, which is the only way such a fault could be seen
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_pairing
+    assert property (@(posedge clk) disable iff (!rst_n) head_valid[p] == (beat_valid[p] && !beat_second[p]));
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     head_valid[p] |-> head_slot[p*SLOT_W +: SLOT_W] == beat_slot[p*SLOT_W +: SLOT_W]);
+  end
+
   // clock
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period_ns));
@@ -103,6 +114,9 @@ module iwa_commit_tb;
 
   // bench state
   int unsigned seed = 1;
+  string test = "random";
+  bit workload = 1'b0;
+  longint unsigned junk_state;
   int laps = LAPS_DEFAULT;
   int max_cycles = 200000;
   longint cycle = 0;
@@ -212,6 +226,11 @@ module iwa_commit_tb;
   int                     revokes_sent;
   int                     revokes_at_start;
   int                     full_cycles [NUM_PORTS];
+  int                     first_beats [NUM_PORTS];
+  longint                 first_beat_cycle [NUM_PORTS];
+  longint                 last_beat_cycle [NUM_PORTS];
+  real                    first_beat_ns;
+  real                    last_beat_ns;
 
   function automatic void fail(string msg);
     fail_count++;
@@ -222,6 +241,12 @@ module iwa_commit_tb;
 
   function automatic int pick(int range);
     return int'($urandom % unsigned'(range));
+  endfunction
+
+  // junk has a separate generator, so each seed keeps the traffic it had without junk
+  function automatic logic [63:0] junk();
+    junk_state = junk_state * 64'd6364136223846793005 + 64'd1442695040888963407;
+    return junk_state ^ (junk_state >> 29);
   endfunction
 
   function automatic bit ready_of(int p, int k);
@@ -456,7 +481,7 @@ module iwa_commit_tb;
     logic [MT_W-1:0] index;
     int gap;
     lap = lines_sent[p] / SLOTS;
-    p_slice[p][k] = (lap + k) % NUM_SLICES;
+    p_slice[p][k] = (lap + k + (workload ? p : 0)) % NUM_SLICES;
     kind = (lap / 4 + k) % 4;
     index = MT_W'((k * 7 + p * 3 + (lap % 16) * 5) % 16) ^ {MT_W{lap[4]}};
     p_gen[p][k] = ((lap / 8 + k + p) % 2) == 1;
@@ -475,10 +500,21 @@ module iwa_commit_tb;
       default: p_revoke[p][k] = REV_NONE;
     endcase
     p_coherent[p][k] = kind == 3 && (lap / 16 + k) % 2 == 0;
+
+    // workload mix, 40% coherent and a few memory-path lines revoked
+    if (workload) begin
+      int mix;
+      mix = pick(100);
+      p_coherent[p][k] = mix < 40;
+      p_revoke[p][k] = mix < 40 ? REV_NONE : mix < 44 ? REV_EARLY : mix < 46 ? REV_AT_START : REV_NONE;
+    end
     p_entry[p][k] = p_coherent[p][k] ? ENTRY_W'(pick(CT_ENTRIES)) : ENTRY_W'(MT_BASE) + ENTRY_W'(index);
 
     // second beat, then a decision before, with or after it
     gap = pick(100) < long_gap_pct ? 3 + pick(10) : 1 + pick(2);
+    if (workload) begin
+      gap = 1;
+    end
     p_head_at[p][k] = cycle;
     p_second_at[p][k] = cycle + gap;
     case (pick(3))
@@ -511,6 +547,32 @@ module iwa_commit_tb;
     rev_valid = '0;
     eg_credit = '0;
 
+    // junk on idle lanes, which must never reach a slot
+    // the workload holds idle fields instead, so its power is that of the traffic alone
+    if (!workload) begin
+      logic [63:0] bits;
+      bits = junk();
+      beat_second = bits[0 +: NUM_PORTS];
+      beat_slot = bits[8 +: NUM_PORTS*SLOT_W];
+      head_slot = bits[32 +: NUM_PORTS*SLOT_W];
+      for (int i = 0; i < NUM_PORTS*BEAT_W / 64; i++) begin
+        beat_data[64*i +: 64] = junk();
+      end
+      head_addr = {junk(), junk(), junk()};
+      head_attr = {junk(), junk()};
+      bits = junk();
+      dec_port = bits[0 +: NUM_SLICES*PORT_W];
+      dec_slot = bits[8 +: NUM_SLICES*SLOT_W];
+      dec_coherent = bits[28 +: NUM_SLICES];
+      dec_gen = bits[32 +: NUM_SLICES];
+      dec_entry = bits[40 +: NUM_SLICES*ENTRY_W];
+      bits = junk();
+      rev_port = bits[0 +: NUM_SLICES*PORT_W];
+      rev_slot = bits[8 +: NUM_SLICES*SLOT_W];
+      rev_index = bits[28 +: NUM_SLICES*MT_W];
+      rev_gen = bits[44 +: NUM_SLICES];
+    end
+
     // beats and headers
     for (int p = 0; p < NUM_PORTS; p++) begin
       if (open_line[p]) begin
@@ -537,6 +599,17 @@ module iwa_commit_tb;
         head_attr[p*ATTR_W +: ATTR_W] = p_attr[p][k];
         open_line[p] = 1'b1;
         open_slot[p] = k;
+        if (first_beats[p] == 0) begin
+          first_beat_cycle[p] = cycle;
+        end
+        last_beat_cycle[p] = cycle;
+        first_beats[p]++;
+        if (p == 0) begin
+          if (first_beats[p] == 1) begin
+            first_beat_ns = $realtime + clk_low_ns;
+          end
+          last_beat_ns = $realtime + clk_low_ns;
+        end
         tail[p] = (k + 1) % SLOTS;
         outstanding[p]++;
         lines_sent[p]++;
@@ -669,6 +742,16 @@ module iwa_commit_tb;
   function automatic void new_segment(int segment);
     int rates [4];
     rates = '{100, 100, 45, 12};
+    if (workload) begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        inject_pct[p] = lines_sent[p] < laps * SLOTS ? 100 : 0;
+      end
+      long_gap_pct = 0;
+      for (int e = 0; e < NUM_EGRESS; e++) begin
+        credit_mode[e] = 0;
+      end
+      return;
+    end
     for (int p = 0; p < NUM_PORTS; p++) begin
       inject_pct[p] = lines_sent[p] < laps * SLOTS ? rates[pick(4)] : 0;
     end
@@ -726,6 +809,9 @@ module iwa_commit_tb;
       open_line[p] = 1'b0;
       open_slot[p] = 0;
       full_cycles[p] = 0;
+      first_beats[p] = 0;
+      first_beat_cycle[p] = 0;
+      last_beat_cycle[p] = 0;
       r_head_valid[p] = 1'b0;
       r_beat_valid[p] = 1'b0;
       r_beat_second[p] = 1'b0;
@@ -772,10 +858,16 @@ module iwa_commit_tb;
   initial begin
     int segment;
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("test=%s", test));
+    workload = test == "workload";
+    if (workload) begin
+      laps = WORKLOAD_LAPS;
+    end
     void'($value$plusargs("laps=%d", laps));
     void'($value$plusargs("max_cycles=%d", max_cycles));
     void'($urandom(seed));
-    $display("commit bench: seed %0d, %0d laps of %0d slots per port, clk period %0.3f ns", seed, laps, SLOTS, clk_period_ns);
+    junk_state = 64'(seed);
+    $display("commit bench: test %s, seed %0d, %0d laps of %0d slots per port, clk period %0.3f ns", test, seed, laps, SLOTS, clk_period_ns);
 
     beat_valid = '0;
     beat_second = '0;
@@ -848,6 +940,25 @@ module iwa_commit_tb;
              lines_out[0], lines_out[1], lines_out[2], lines_out[3], releases, revoked_lines, revokes_at_start, revokes_sent);
     $display("cycles %0d, full-queue cycles per port %0d %0d %0d %0d", cycle, full_cycles[0], full_cycles[1],
              full_cycles[2], full_cycles[3]);
+
+    // write interval of the full-rate stream
+    if (workload) begin
+      real worst;
+      worst = 0.0;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        real interval;
+        interval = real'(last_beat_cycle[p] - first_beat_cycle[p]) / real'(first_beats[p] > 1 ? first_beats[p] - 1 : 1);
+        if (interval > worst) begin
+          worst = interval;
+        end
+      end
+      $display("FIGURE write_interval_cycles %0.3f", worst);
+      $display("FIGURE workload_start_ns %0.1f", first_beat_ns);
+      $display("FIGURE workload_end_ns %0.1f", last_beat_ns);
+      if (worst > 2.0) begin
+        fail($sformatf("write interval %0.3f cycles on the slowest port, above 2.0", worst));
+      end
+    end
     if (fail_count == 0) begin
       $display("BENCH PASS");
     end else begin
