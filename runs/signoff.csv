@@ -53,10 +53,10 @@ iwa_slice-eco,core_area_um2,12738
 iwa_slice-eco,die_area_um2,12874.3
 iwa_slice-eco,excepted_endpoints,0
 iwa_slice-eco,exceptions,1
-iwa_slice-eco,hold_slack_ns,0.01039
+iwa_slice-eco,hold_slack_ns,0.01038
 iwa_slice-eco,period_ns,1.111
-iwa_slice-eco,power_mw,24.0994
-iwa_slice-eco,setup_slack_ns,0.064876
+iwa_slice-eco,power_mw,24.0993
+iwa_slice-eco,setup_slack_ns,0.06752
 iwa_slice-eco,synth_cells,15535
 iwa_slice-eco,timed_endpoints,18426
-iwa_slice-eco,wire_length_um,125388
+iwa_slice-eco,wire_length_um,125427
