@@ -112,18 +112,20 @@ define signoff_part
 	test $$verdict = PASS -o -z "$(3)" && touch $(SIGNOFF_RUNS)/$(1)
 endef
 
-# layouts, each level once; the top waits for the partitions' abstracts
+# layouts, each level once; the top waits for the partitions' abstracts.
+# Each part's own make runs its goals in order (-j1), since two goals of one
+# level would start the same flow stages side by side.
 $(SIGNOFF_RUNS)/layout-iwa_slice $(SIGNOFF_RUNS)/layout-iwa_commit: $(SIGNOFF_RUNS)/layout-%: $(MACRO_VIEWS)
-	$(call signoff_part,layout-$*,$(MAKE) --no-print-directory final-$* abstract-$*,1)
+	$(call signoff_part,layout-$*,$(MAKE) --no-print-directory -j1 final-$* abstract-$*,1)
 
 $(SIGNOFF_RUNS)/layout-iwa: $(SIGNOFF_RUNS)/layout-iwa_slice $(SIGNOFF_RUNS)/layout-iwa_commit
-	$(call signoff_part,layout-iwa,$(MAKE) --no-print-directory final-iwa,1)
+	$(call signoff_part,layout-iwa,$(MAKE) --no-print-directory -j1 final-iwa,1)
 
 $(SIGNOFF_RUNS)/layout-eco-iwa_slice: $(SIGNOFF_RUNS)/layout-iwa_slice
-	$(call signoff_part,layout-eco-iwa_slice,$(MAKE) --no-print-directory eco-iwa_slice eco-abstract-iwa_slice,1)
+	$(call signoff_part,layout-eco-iwa_slice,$(MAKE) --no-print-directory -j1 eco-iwa_slice eco-abstract-iwa_slice,1)
 
 $(SIGNOFF_RUNS)/layout-eco-iwa: $(SIGNOFF_RUNS)/layout-iwa $(SIGNOFF_RUNS)/layout-eco-iwa_slice
-	$(call signoff_part,layout-eco-iwa,$(MAKE) --no-print-directory eco-iwa,1)
+	$(call signoff_part,layout-eco-iwa,$(MAKE) --no-print-directory -j1 eco-iwa,1)
 
 # whole sign-off runs; the top's check of its levels reads the partitions' runs
 signoff_record = $(if $(SIGNOFF_RECORD),--record)
@@ -164,14 +166,14 @@ $(SIGNOFF_RUNS)/release-eco-iwa: $(SIGNOFF_RUNS)/eco-iwa
 
 # the project's own checks of each revision, and the ECOs' moved shares
 $(SIGNOFF_RUNS)/checks-base: $(SIGNOFF_RUNS)/base-iwa
-	$(call signoff_part,checks-base,$(MAKE) --no-print-directory -k checks \
+	$(call signoff_part,checks-base,$(MAKE) --no-print-directory -j1 -k checks \
 		SLVT_NETLISTS="$(foreach level,$(LEVELS),$(FLOW_BUILD)/$(level)/final.v)")
 
 $(SIGNOFF_RUNS)/checks-eco: $(SIGNOFF_RUNS)/eco-iwa
-	$(call signoff_part,checks-eco,$(MAKE) --no-print-directory -k checks-eco)
+	$(call signoff_part,checks-eco,$(MAKE) --no-print-directory -j1 -k checks-eco)
 
 $(SIGNOFF_RUNS)/moved-eco: $(SIGNOFF_RUNS)/layout-eco-iwa
-	$(call signoff_part,moved-eco,$(MAKE) --no-print-directory eco-moved-iwa_slice eco-moved-iwa)
+	$(call signoff_part,moved-eco,$(MAKE) --no-print-directory -j1 eco-moved-iwa_slice eco-moved-iwa)
 
 # The ECO revision's levels seen as the base's are, so that the same checks
 # read them: the ECO slice and top, and the base commit unit.
