@@ -210,10 +210,11 @@ The west pins run upward from the corner in the order ``clk``, ``rst_n``,
 ``scan_en``, ``scan_in[0:15]``, ``scan_out[0:15]``, ``apb_clk``, the APB
 signals in name order and ``apb_rst_n``.
 
-VDD and VSS reach the west edge as the ends of the core grid's M1 and M2
-rails and M8 straps, and the north and south edges as the ends of its M7
-straps.
-They are not at the bump sites (section Power).
+VDD and VSS are pins on every M9 strap of the top's grid, 1.6 um wide and
+the full height of the block, 52 straps for VDD and 53 for VSS on an 8.64 um
+pitch (section Power).
+They also reach the west edge as the ends of the core grid's M1 and M2 rails
+and M8 straps, and the north and south edges as the ends of its M7 straps.
 
 Pin table
 ~~~~~~~~~
@@ -502,11 +503,10 @@ Design plan, section Bump pitch, derives that pitch.
      - 98
      - 203
 
-The abstract carries VDD and VSS only at the edges (section Pins) and
-covers M9 inside the band with an obstruction, so the bump sites are not
-pins in it.
-The IR figures below hold for pads at the coordinates above, over the
-block's M9 straps as the GDS shows them.
+The M9 straps are the block's supply pins, in the DEF and in the abstract,
+whose obstruction on M9 leaves them free.
+The IR figures below hold for pads at the coordinates above, over those
+straps.
 
 Static IR drop is judged at TT with the activity of the testbench workload,
 8 mW for each fakeram_256x128 and 4 mW for each fakeregfile_64x64.
@@ -632,8 +632,6 @@ Open items
   The last fails clocks, because the synchronizer's new flops take a clock
   leaf's slew to 61.5 ps against 60 ps at three pins, and its DRC and LVS
   were not run (run eco-01).
-* The abstract has no supply pin at the bump sites, which the hub's pads
-  need, and its VDD and VSS reach the edges on M1, M2, M7 and M8 alone.
 * The insertion from the ``apb_clk`` pin, the input transition and
   capacitance of the clock pins, and the stitched scan chain lengths are
   not recorded.
