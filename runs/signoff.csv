@@ -2,21 +2,37 @@ name,figure,value
 iwa,bench_workload_end_ns,3054.7
 iwa,bench_workload_start_ns,1057.1
 iwa,bench_write_interval_cycles,2
-iwa,cell_area_um2,4553.74
+iwa,cell_area_um2,4536.25
 iwa,core_area_um2,103477
 iwa,die_area_um2,103749
 iwa,excepted_endpoints,470
 iwa,exceptions,7
-iwa,hold_slack_ns,0.00625
+iwa,hold_slack_ns,0.008648
 iwa,max_delays_ns,1
 iwa,period_ns,1.111
-iwa,power_mw,275.463
-iwa,setup_slack_ns,0.03387
+iwa,power_mw,281.824
+iwa,setup_slack_ns,0.044067
 iwa,synth_cells,12101
 iwa,timed_endpoints,23700
-iwa,wire_length_um,492747
-iwa_commit,bench_workload_end_ns,3054.7
-iwa_commit,bench_workload_start_ns,1057.1
+iwa,wire_length_um,539310
+iwa-eco,bench_workload_end_ns,3054.7
+iwa-eco,bench_workload_start_ns,1057.1
+iwa-eco,bench_write_interval_cycles,2
+iwa-eco,cell_area_um2,4549.47
+iwa-eco,core_area_um2,103477
+iwa-eco,die_area_um2,103749
+iwa-eco,excepted_endpoints,486
+iwa-eco,exceptions,7
+iwa-eco,hold_slack_ns,0.007695
+iwa-eco,max_delays_ns,1
+iwa-eco,period_ns,1.111
+iwa-eco,power_mw,281.876
+iwa-eco,setup_slack_ns,0.045063
+iwa-eco,synth_cells,12098
+iwa-eco,timed_endpoints,23748
+iwa-eco,wire_length_um,542191
+iwa_commit,bench_workload_end_ns,2280.3
+iwa_commit,bench_workload_start_ns,7.2
 iwa_commit,bench_write_interval_cycles,2
 iwa_commit,cell_area_um2,8113.71
 iwa_commit,core_area_um2,26435.8
@@ -25,7 +41,7 @@ iwa_commit,excepted_endpoints,0
 iwa_commit,exceptions,1
 iwa_commit,hold_slack_ns,0.00384
 iwa_commit,period_ns,1.111
-iwa_commit,power_mw,159.37
+iwa_commit,power_mw,165.488
 iwa_commit,setup_slack_ns,0.042449
 iwa_commit,synth_cells,32887
 iwa_commit,timed_endpoints,59572
