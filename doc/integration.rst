@@ -12,12 +12,12 @@ floorplan and budgets in Design plan.
 The block keeps one write per ingress port every two cycles while the hub's
 neighbours meet the bounds of Interface, section Full-rate condition.
 
-The figures in these notes come from the layout runs named beside them.
-Each level of the base revision passed a whole sign-off run, the slice in
-run route-06 and the commit unit and the top in run route-07, but the
-release run that rebuilds both revisions from a clean checkout has not been
-made, so the block is not yet signed off.
-The figures of that run will replace the ones given here.
+The figures in these notes come from run signoff-01, the release run
+that rebuilt both revisions from a clean checkout of commit ``df7a751``
+and judged every level, unless a row names another run.
+Every level of both revisions passed its plain and its release sign-off
+run there, and the project's own checks passed on both, so the block is
+signed off in both revisions.
 
 Revisions
 ---------
@@ -71,14 +71,14 @@ Its floorplan and its connections to the block stay the same for either.
      - Base revision
      - ECO revision
    * - ``iwa_slice``
-     - SIGNOFF PASS, run route-06
-     - SIGNOFF PASS, run eco-01
+     - SIGNOFF PASS, plain and release
+     - SIGNOFF PASS, plain and release
    * - ``iwa_commit``
-     - SIGNOFF PASS, run route-07
+     - SIGNOFF PASS, plain and release
      - the base layout
    * - ``iwa``
-     - SIGNOFF PASS, run route-07
-     - partial run only, clocks failing, run eco-01
+     - SIGNOFF PASS, plain and release
+     - SIGNOFF PASS, plain and release
 
 Placement
 ---------
@@ -281,16 +281,16 @@ that insertion from the pin.
      - Run
    * - insertion from the ``clk`` pin
      - 600 ps
-     - 408.7 to 465.6 ps
-     - route-07, ``make check-clock-tree``
+     - 408.4 to 471.6 ps, both revisions
+     - ``make check-clock-tree``
    * - skew over all registers and macro clock pins
      - 100 ps
-     - 56.9 ps
-     - route-07, ``make check-clock-tree``
+     - 63.1 ps, both revisions
+     - ``make check-clock-tree``
    * - insertion from the ``apb_clk`` pin
      - none
-     - not measured
-     -
+     - 50.8 to 53.3 ps (ECO revision 51.6 to 54.8 ps)
+     - ``make check-clock-tree``
 
 Port timing
 -----------
@@ -351,30 +351,34 @@ and the constraints bound that path at 1 ns with no hold check.
      - Functional mode
      - Shift mode
      - Run
-   * - setup, top timed with the partitions' views
-     - +33.9 ps
-     - +238.3 ps
-     - route-07, sign-off
-   * - hold, top timed with the partitions' views
-     - +6.3 ps
-     - +6.3 ps
-     - route-07, sign-off
-   * - setup, flat over all levels
-     - +29.3 ps
-     - +229.4 ps
-     - route-07, ``make check-flat-timing``
-   * - hold, flat over all levels
-     - +3.9 ps
-     - +3.9 ps
-     - route-07, ``make check-flat-timing``
-   * - setup, ECO revision, top timed with the partitions' views
+   * - setup at SS, top timed with the partitions' views
+     - +44.1 ps
+     - +175.8 ps
+     - sign-off
+   * - hold at FF, top timed with the partitions' views
      - +8.6 ps
-     - not measured
-     - eco-01, partial run
-   * - hold, ECO revision, top timed with the partitions' views
-     - +6.7 ps
-     - not measured
-     - eco-01, partial run
+     - +8.6 ps
+     - sign-off
+   * - setup at SS, flat over all levels
+     - +36.5 ps
+     - +175.4 ps
+     - ``make check-flat-timing``
+   * - hold at FF, flat over all levels
+     - +3.9 ps
+     - +3.9 ps
+     - ``make check-flat-timing``
+   * - setup at SS, ECO revision, top timed with the partitions' views
+     - +45.1 ps
+     - +175.7 ps
+     - sign-off
+   * - hold at FF, ECO revision, top timed with the partitions' views
+     - +7.7 ps
+     - +7.7 ps
+     - sign-off
+   * - setup at SS, ECO revision, flat over all levels
+     - +34.1 ps
+     - +175.2 ps
+     - ``make checks-eco``
 
 Resets
 ------
@@ -464,13 +468,14 @@ pin to the scan flops is not timed.
      - Run
    * - scan flops on the 16 chains, base revision
      - 35,479
-     - route-07, ``make check-scan``
+     - ``make check-scan``
    * - scan flops on the 16 chains, ECO revision
      - 35,527
-     - eco-01, ``make check-scan``
+     - ``make checks-eco``
    * - longest chain
-     - about 3,390 flops (a commit unit chain), 33.9 us a load at 100 MHz
-     - estimate from the first synthesis, Design plan, section Scan
+     - 3,386 flops (chains 8 to 10, through the commit unit), 33.9 us a
+       load at 100 MHz
+     - ``make check-scan``
 
 Power
 -----
@@ -525,23 +530,27 @@ is 1.0%.
    * - ``iwa_slice``
      - 1.0%
      - 0.13%
-     - route-06
+     - sign-off
    * - ``iwa_commit``
      - 1.0%
-     - 0.58%
-     - route-07
+     - 0.60%
+     - sign-off
    * - ``iwa``, the top's grid
      - 2.0%
-     - 1.67% on VSS, 1.64% on VDD
-     - route-07
+     - 1.86% on VSS, 1.82% on VDD
+     - sign-off
    * - sum over the levels
      - 3.0%
-     - 2.24% on VSS, 2.21% on VDD
-     - route-07, ``make check-ir-sum``
+     - 2.45% on VSS, 2.42% on VDD
+     - ``make check-ir-sum``
    * - ``iwa``, ECO revision
      - 2.0%
-     - 1.64% on the worse rail
-     - eco-01, partial run
+     - 1.86% on VSS, 1.82% on VDD
+     - sign-off
+   * - sum over the levels, ECO revision
+     - 3.0%
+     - 2.45% on VSS, 2.42% on VDD
+     - ``make checks-eco``
 
 .. list-table::
    :header-rows: 1
@@ -551,16 +560,16 @@ is 1.0%.
      - Run
    * - ``iwa_slice``, each
      - 24.1 mW
-     - route-06
+     - sign-off, the top's workload
    * - ``iwa_commit``
-     - 159.4 mW
-     - route-07
+     - 165.5 mW
+     - sign-off, the commit unit's own workload run
    * - the block with its partitions, base revision
-     - 275.5 mW
-     - route-07
+     - 281.8 mW
+     - sign-off
    * - the block with its partitions, ECO revision
-     - 275.5 mW
-     - eco-01, partial run
+     - 281.9 mW
+     - sign-off
 
 Views
 -----
@@ -625,16 +634,9 @@ The top's views rest on its partitions' views and on the SRAM models.
 Open items
 ----------
 
-* The release run, which rebuilds both revisions from a clean checkout and
-  judges all levels, has not been made, and the block is not yet signed
-  off.
-* The top's ECO revision has had partial sign-off runs only.
-  The last fails clocks, because the synchronizer's new flops take a clock
-  leaf's slew to 61.5 ps against 60 ps at three pins, and its DRC and LVS
-  were not run (run eco-01).
-* The insertion from the ``apb_clk`` pin, the input transition and
-  capacitance of the clock pins, and the stitched scan chain lengths are
-  not recorded.
+* The top's global routing ends with one gcell edge over capacity in the
+  north channel, where detailed routing has no violation (run route-08).
+* The input transition and capacitance of the clock pins are not recorded.
 * The delay from the ``scan_en`` pin to the scan flops is not timed in
   either mode.
 * No halo or keep-out around the block in the hub has been set or checked.

@@ -291,3 +291,83 @@ A record of each run that decided something is named in the last column.
      - 0
      - partitions counted as macros
      - ``eco-01.rst``
+   * - route-08, first build
+     - iwa
+     - GDS, partial sign-off, slack fails (-6.6 ps, ``scan_in[9]``)
+     - +12.8 in the flow
+     - 0
+     - +6.8 in the flow
+     - 0 (first pass 0)
+     - 0
+     - partitions counted as macros
+     - ``route-08.rst``
+   * - route-08, head flops
+     - iwa
+     - GDS, partial sign-off, equiv and rtl fail (partition scan inputs)
+     - +57.5 in the flow
+     - 0
+     - +7.2 in the flow
+     - 0 (first pass 0)
+     - 0
+     - partitions counted as macros
+     - ``route-08.rst``
+   * - route-08, attempt 2
+     - iwa
+     - GDS, power and IR only (IR 1.86%)
+     - +31.8 in the flow
+     - 0
+     - +7.6 in the flow
+     - 4 (first pass 2)
+     - 0
+     - partitions counted as macros
+     - ``route-08.rst``
+   * - signoff-01
+     - iwa_slice
+     - GDS, SIGNOFF PASS, plain and release
+     - +67.5 at sign-off
+     - 0
+     - +10.4 at sign-off
+     - 0
+     - 0
+     - 3,000
+     - ``signoff-01.rst``
+   * - signoff-01
+     - iwa_commit
+     - GDS, SIGNOFF PASS, plain and release
+     - +42.4 at sign-off
+     - 0
+     - +3.8 at sign-off
+     - 0
+     - 0
+     - 8,114
+     - ``signoff-01.rst``
+   * - signoff-01 (route-08, attempt 3)
+     - iwa
+     - GDS, SIGNOFF PASS, plain and release
+     - +44.1 at sign-off
+     - 0
+     - +8.6 at sign-off
+     - 1 (first pass 1)
+     - 0
+     - partitions counted as macros
+     - ``signoff-01.rst``, ``route-08.rst``
+   * - signoff-01 (eco-02)
+     - iwa_slice-eco
+     - GDS, SIGNOFF PASS, plain and release
+     - +67.5 at sign-off
+     - 0
+     - +10.4 at sign-off
+     - not routed globally again
+     - 0
+     - 3,005
+     - ``signoff-01.rst``, ``eco-02.rst``
+   * - signoff-01 (eco-02)
+     - iwa-eco
+     - GDS, SIGNOFF PASS, plain and release
+     - +45.1 at sign-off
+     - 0
+     - +7.7 at sign-off
+     - not routed globally again
+     - 0
+     - partitions counted as macros
+     - ``signoff-01.rst``, ``eco-02.rst``
