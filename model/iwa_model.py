@@ -27,7 +27,8 @@ EG_PORT_LSB = 49
 EG_ATTR_LSB = 51
 
 # register map
-ID_VALUE = 0x1A4A0100
+REVISION_IDS = {"base": 0x1A4A0100, "eco": 0x1A4A0100, "metal": 0x1A4A0101}
+ID_VALUE = REVISION_IDS["base"]
 REG_ID = 0x000
 REG_CONTROL = 0x004
 REG_STATUS = 0x008
@@ -41,6 +42,7 @@ COUNTERS = {
     0x024: "INGRESS_ERRORS",
     0x028: "CPL_ERRORS",
 }
+ERROR_COUNTERS = ("PARITY_ERRORS", "NOTICE_ERRORS", "INGRESS_ERRORS", "CPL_ERRORS")
 
 
 def slice_of(addr):
@@ -142,7 +144,12 @@ class Slice:
 
 
 class Iwa:
-    def __init__(self, ct_entries=CT_ENTRIES):
+    # the ECOs (set allocation rule, FORCE_COHERENT) are not modelled, so eco
+    # and metal decide as base does and differ from it only in ID and STATUS.
+    def __init__(self, ct_entries=CT_ENTRIES, revision="base"):
+        if revision not in REVISION_IDS:
+            raise ValueError(f"unknown revision {revision!r}")
+        self.revision = revision
         self.ct_entries = ct_entries
         self.scratch = 0
         self.reset()
@@ -153,6 +160,7 @@ class Iwa:
         self.in_reset = False
         self.init_done = True
         self.control = 0
+        self.error_seen = False
         self.counters = {name: 0 for name in COUNTERS.values()}
         self.slices = [Slice(s, self.ct_entries) for s in range(NUM_SLICES)]
         self.queues = [[] for _ in range(NUM_PORTS)]
@@ -178,6 +186,8 @@ class Iwa:
 
     def count(self, name, amount=1):
         self.counters[name] = (self.counters[name] + amount) & 0xFFFFFFFF
+        if self.revision == "metal" and name in ERROR_COUNTERS and amount:
+            self.error_seen = True
 
     # control bits
 
@@ -422,11 +432,11 @@ class Iwa:
         if self.in_reset or not self.init_done:
             return 0, True
         if addr == REG_ID:
-            return ID_VALUE, False
+            return REVISION_IDS[self.revision], False
         if addr == REG_CONTROL:
             return self.control, False
         if addr == REG_STATUS:
-            return int(self.init_done), False
+            return int(self.error_seen) << 1 | int(self.init_done), False
         return self.counters[COUNTERS[addr]], False
 
     def apb_write(self, addr, data):

@@ -16,15 +16,37 @@ class BrokenIwa(m.Iwa):
         return tuple(r for r in super().reasons(filter_slice, write) if r != "alloc_pending")
 
 
-MODEL_CLASS = BrokenIwa if os.environ.get("IWA_BROKEN_MODEL") else m.Iwa
+class ErrorSeenFromMemWrites(m.Iwa):
+    # memory writes set error_seen as well
+    def count(self, name, amount=1):
+        super().count(name, amount)
+        if self.revision == "metal" and name == "MEM_WRITES":
+            self.error_seen = True
+
+
+class ErrorSeenNotHeld(m.Iwa):
+    # error_seen follows the counter that counted last
+    def count(self, name, amount=1):
+        super().count(name, amount)
+        self.error_seen = self.revision == "metal" and name in m.ERROR_COUNTERS
+
+
+STATUS_FAULTS = {"mem_writes": ErrorSeenFromMemWrites, "not_held": ErrorSeenNotHeld}
+
+if os.environ.get("IWA_BROKEN_MODEL"):
+    MODEL_CLASS = BrokenIwa
+elif os.environ.get("IWA_BROKEN_STATUS"):
+    MODEL_CLASS = STATUS_FAULTS[os.environ["IWA_BROKEN_STATUS"]]
+else:
+    MODEL_CLASS = m.Iwa
 
 
 def line(slice_index=0, set_index=0, tag=0):
     return tag << 10 | set_index << 2 | slice_index
 
 
-def enabled(model_class=None):
-    iwa = (model_class or MODEL_CLASS)()
+def enabled(model_class=None, revision="base"):
+    iwa = (model_class or MODEL_CLASS)(revision=revision)
     iwa.apb_write(m.REG_CONTROL, 0xF)
     return iwa
 
@@ -32,6 +54,11 @@ def enabled(model_class=None):
 @pytest.fixture
 def iwa():
     return enabled()
+
+
+@pytest.fixture
+def metal():
+    return enabled(revision="metal")
 
 
 def decide_one(iwa, port, addr, force=False):
@@ -386,6 +413,136 @@ def test_core_reset_alone(iwa):
     iwa.apb_reset()
     assert iwa.apb_read(m.REG_SCRATCH) == (0, False)
 
+# metal revision, STATUS.error_seen and ID
+
+def parity_error(iwa):
+    iwa.slices[0].sets[7][2].parity ^= 1
+    iwa.write(0, line(set_index=7, tag=1))
+    assert iwa.admit(0)
+    return lambda: iwa.decide(0)
+
+
+def notice_error(iwa):
+    iwa.notice(True, line(tag=5))
+    iwa.apply_all()
+    iwa.notice(True, line(tag=5))
+    return lambda: iwa.apply_notice(0)
+
+
+def ingress_error(iwa):
+    return lambda: iwa.beat(0, 1, data=5)
+
+
+def completion_error(iwa):
+    write = decide_one(iwa, 0, line(tag=1))
+    return lambda: iwa.complete(write.tracker_id)
+
+
+ERRORS = {
+    "PARITY_ERRORS": parity_error,
+    "NOTICE_ERRORS": notice_error,
+    "INGRESS_ERRORS": ingress_error,
+    "CPL_ERRORS": completion_error,
+}
+
+
+def error_counts(iwa):
+    return {name: iwa.counters[name] for name in m.ERROR_COUNTERS if iwa.counters[name]}
+
+
+def status(iwa):
+    value, error = iwa.apb_read(m.REG_STATUS)
+    assert not error
+    return value
+
+
+def provoke(iwa, name):
+    ERRORS[name](iwa)()
+
+
+@pytest.mark.parametrize("name", ERRORS)
+def test_error_seen_set_with_each_error_counter(metal, name):
+    counting_step = ERRORS[name](metal)
+    assert error_counts(metal) == {}
+    assert status(metal) == 1
+    counting_step()
+    assert error_counts(metal) == {name: 1}
+    assert status(metal) == 3
+
+
+def test_error_seen_held_until_core_reset(metal):
+    provoke(metal, "INGRESS_ERRORS")
+    assert status(metal) == 3
+
+    for n in range(8):
+        metal.write(n % 4, line(slice_index=n % 4, tag=100 + n), force=n % 3 == 0)
+        metal.notice(True, line(slice_index=n % 4, set_index=1, tag=n))
+    metal.drain()
+    assert metal.counters["MEM_WRITES"] and metal.counters["COH_WRITES"]
+    for addr in [m.REG_ID, m.REG_CONTROL, *m.COUNTERS, m.REG_SCRATCH]:
+        metal.apb_read(addr)
+    metal.apb_write(m.REG_CONTROL, 0xF)
+    metal.apb_reset()
+    assert [status(metal) for _ in range(3)] == [3, 3, 3]
+    assert error_counts(metal) == {"INGRESS_ERRORS": 1}
+
+    metal.hold_core_reset()
+    assert metal.apb_read(m.REG_STATUS) == (0, True)
+    metal.release_core_reset()
+    metal.finish_init()
+    assert status(metal) == 1
+
+    metal.apb_write(m.REG_CONTROL, 0xF)
+    provoke(metal, "CPL_ERRORS")
+    assert status(metal) == 3
+
+
+def test_error_seen_not_set_by_other_counters(metal):
+    for n in range(4):
+        metal.write(n, line(slice_index=n, tag=10 + n))
+        metal.write(n, line(slice_index=n, tag=20 + n), force=True)
+    for tag in range(m.WAYS + 1):
+        metal.notice(True, line(set_index=3, tag=tag))
+        metal.apply_all()
+    metal.write(0, line(set_index=3, tag=100))
+    metal.drain()
+    assert metal.counters["MEM_WRITES"] == 4
+    assert metal.counters["COH_WRITES"] == 5
+    assert metal.counters["OVERFLOW_EVENTS"] == 1
+    assert error_counts(metal) == {}
+    assert status(metal) == 1
+
+
+def test_metal_id(metal):
+    assert metal.apb_read(m.REG_ID) == (0x1A4A0101, False)
+    assert metal.apb_write(m.REG_ID, 0) is False
+    assert metal.apb_read(m.REG_ID) == (0x1A4A0101, False)
+
+
+def test_status_writes_ignored(metal):
+    for data in (0xFFFFFFFF, 0x2):
+        assert metal.apb_write(m.REG_STATUS, data) is False
+        assert status(metal) == 1
+    provoke(metal, "PARITY_ERRORS")
+    for data in (0, 0x1, 0xFFFFFFFD):
+        assert metal.apb_write(m.REG_STATUS, data) is False
+        assert status(metal) == 3
+
+
+@pytest.mark.parametrize("revision", ["base", "eco"])
+def test_earlier_revisions_have_no_error_seen(revision):
+    iwa = enabled(revision=revision)
+    for name in ERRORS:
+        provoke(iwa, name)
+    assert error_counts(iwa) == {name: 1 for name in ERRORS}
+    assert iwa.apb_read(m.REG_STATUS) == (1, False)
+    assert iwa.apb_read(m.REG_ID) == (0x1A4A0100, False)
+
+
+def test_unknown_revision():
+    with pytest.raises(ValueError):
+        m.Iwa(revision="metal2")
+
 
 # random traffic against the ordering rules
 
@@ -438,8 +595,18 @@ def test_random_traffic():
     assert iwa.counters["CPL_ERRORS"] == 0
 
 
-# the tests above must catch a broken decision rule
+# the tests above must catch a broken decision rule and a broken error_seen
 
 def test_broken_rule_is_caught():
     with pytest.raises(AssertionError):
         test_pending_allocation(enabled(BrokenIwa))
+
+
+def test_error_seen_from_memory_writes_is_caught():
+    with pytest.raises(AssertionError):
+        test_error_seen_not_set_by_other_counters(enabled(ErrorSeenFromMemWrites, "metal"))
+
+
+def test_error_seen_not_held_is_caught():
+    with pytest.raises(AssertionError):
+        test_error_seen_held_until_core_reset(enabled(ErrorSeenNotHeld, "metal"))
