@@ -604,3 +604,90 @@ It clears the synchronizer, which takes the register's value again two
 edges after the reset, long before initialization is done.
 The APB reset clears FORCE_COHERENT.
 Writes of FORCE_COHERENT leave SCRATCH unchanged.
+
+Metal revision
+--------------
+
+The metal revision is built from the ECO revision and changes the top level
+only.
+It is made in the layout by reconnecting spare cells in the metal layers,
+with every cell kept in place, so its change is limited to the ID value and
+one bit of STATUS.
+Its patches are kept in ``eco/metal/`` and are applied after every patch of
+``eco/`` (``make metal-sources``).
+The base and ECO revisions keep STATUS bit 1 reserved, as the Registers
+section gives it.
+
+In the metal revision ID reads 0x1A4A0101.
+Its low byte is the revision field, one higher than in the ECO revision.
+STATUS holds two bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Access
+     - Reset
+     - Description
+   * - 0
+     - init_done
+     - RO
+     - 0
+     - initialization of all four slices is done
+   * - 1
+     - error_seen
+     - RO
+     - 0
+     - PARITY_ERRORS, NOTICE_ERRORS, INGRESS_ERRORS or CPL_ERRORS has counted
+       since the core reset
+   * - 31:2
+     -
+     - RO
+     - 0
+     - reserved, read as 0
+
+The core reset clears error_seen.
+It is set at the first rising edge of ``clk`` at which one of PARITY_ERRORS,
+NOTICE_ERRORS, INGRESS_ERRORS and CPL_ERRORS counts, and then stays set until
+the next core reset.
+A read of STATUS therefore shows error_seen set exactly when a read of those
+counters that sampled the core at the same edge would show one of them
+non-zero.
+MEM_WRITES, COH_WRITES and OVERFLOW_EVENTS do not set it.
+Writes to STATUS are ignored, as in the other revisions.
+
+The testbench checks error_seen in every STATUS read of the metal revision.
+Its model expects the bit set once an error that the testbench has caused is
+eight edges old when the read starts, or once a counter read has shown an
+error.
+It expects the bit clear while no error has been caused and parity_inject has
+not been set since the core reset, and leaves it open otherwise, since a
+parity error is known to the model only as a range.
+
+Run error_seen takes each source alone after a core reset: a lookup of a set
+that holds a way written under parity_inject, an unmatched eviction, an
+orphan second beat and a completion to a free conflict-table entry.
+After one error, error_seen must be set and must stay set through later
+traffic, reads of the registers and writes of STATUS.
+The first read after the next core reset must show it clear, and so must
+reads after memory writes, coherent writes and overflow events alone.
+
+Two APB reads never sample the core at the same edge, so the run checks the
+exact edge by the offset of the error from each read.
+A read samples the core a fixed number of edges after the last ``clk`` edge
+before the rising edge of ``apb_clk`` at which it enters the bridge, and the
+offset is counted from that ``clk`` edge.
+The run moves one error an edge at a time against reads of its counter, and
+finds the last offset at which the read shows the error.
+It then reads STATUS with the first error after a core reset at that offset
+and at the next, and error_seen must be set at the first and clear at the
+second.
+With error_seen taken from the counters' registers, one edge late, the run
+fails at the first offset for all four sources.
+
+The metal revision's counterexamples run ends with error_seen
+(``+error_seen``), after the later stepping.
+``make metal-bench`` runs the ECO revision's list and error_seen alone on the
+metal sources, and ``make metal-bench-faults`` requires error_seen to fail on
+each planted fault of ``tests/cases/metal_*.patch``.
