@@ -278,6 +278,9 @@ def flop_peers(layout, eco, name):
         layout_cell = layout.netlist.cell(instance)
         if layout_cell.combinational or "CLK" not in instance.pins or "SI" not in instance.pins:
             continue
+        # spare flops are on no chain and stay free for a metal change
+        if instance.name.startswith("spare_"):
+            continue
         if clock_source(layout, instance.pins["CLK"]) == source:
             peers.append(instance.name)
     if not peers:
