@@ -460,7 +460,7 @@ def check_chains(design, masters, targets, failures):
         print(f"chain {index}: {length} flops on {', '.join(sorted(map(str, clocks)))}")
     if chains != targets["scan_chains"]:
         failures.add("chains", f"{chains} chains stitched, expected {targets['scan_chains']}")
-    missing = sorted(scan - on_chain)
+    missing = sorted(n for n in scan - on_chain if not matches(n, targets.get("off_chain", [])))
     if missing:
         failures.add("chains", f"{len(missing)} scan flops are on no chain, such as {missing[:3]}")
 
