@@ -21,10 +21,12 @@ Hand-off views
 Each folder REVISION/LEVEL holds the views of one level of the inbound write
 accelerator, written by the views target from the level's final routed
 database (stage 6_final).
-The base revision comes from the base flow, and the ECO revision from the ECO
-stage on the same databases.
-The commit unit has no ECO, so eco/iwa_commit holds the base views, and its
-rows in the manifest name the base database.
+The base revision comes from the base flow, the ECO revision from the ECO
+stage on the same databases, and the metal revision's top from the metal
+stage on the ECO revision's top.
+The commit unit has no ECO, so eco/iwa_commit and metal/iwa_commit hold the
+base views, and metal/iwa_slice holds the ECO slice's. Their rows in the
+manifest name the databases that the views were written from.
 
 Views
 -----
@@ -99,7 +101,7 @@ manifest.csv has one row for each file.
 ==============  ===============================================================
 Column          Content
 ==============  ===============================================================
-revision        base or eco
+revision        base, eco or metal
 level           iwa_slice, iwa_commit or iwa
 view            gds, lef, liberty, spef, netlist or sdc
 corner_or_mode  corner of a Liberty or SPEF file, mode of an SDC file
