@@ -1,9 +1,9 @@
-# hand-off views of both revisions, from the routed databases as they stand
+# hand-off views of the three revisions, from the routed databases as they stand
 
 VIEWS_BUILD ?= $(PROJECT_DIR)/build/views
 VIEWS_WORK ?= $(VIEWS_BUILD)/work
 VIEWS_THREADS ?= 4
-VIEWS_REVISIONS = base eco
+VIEWS_REVISIONS = base eco metal
 VIEWS_LEVELS = iwa_slice iwa_commit iwa
 VIEWS_CORNERS = slow typical fast
 VIEWS_MODES = func shift
@@ -11,18 +11,19 @@ VIEWS_STAGE = 6_final
 VIEWS_SCRIPTS = $(addprefix $(PROJECT_DIR)/,flow/scripts/write_abstract.tcl flow/scripts/write_views.tcl \
 	tools/abstract_lef.tcl scripts/views_manifest.py)
 
-views_flow = $(if $(filter eco,$(1)),$(ECO_FLOW),$(FLOW_BUILD))/$(2)
+views_flow = $(if $(filter metal-iwa,$(1)-$(2)),$(METAL_FLOW),$(if $(filter eco metal,$(1)),$(ECO_FLOW),$(FLOW_BUILD)))/$(2)
 views_db = $(call views_flow,$(1),$(2))/results/asap7/$(2)/$(1)
 views_out = $(VIEWS_BUILD)/$(1)/$(2)
 views_work = $(VIEWS_WORK)/$(1)/$(2)
 views_results = $(call views_work,$(1),$(2))/results/asap7/$(2)/$(1)
 views_record = $(call views_work,$(1),$(2))/views.csv
 
-# The top reads the partition views that its own flow read: the ECO top those
-# of the ECO slice and of the base commit unit.
+# The top reads the partition views that its own flow read: the ECO and metal
+# tops those of the ECO slice and of the base commit unit.
 views_block_libs = $(foreach corner,$(VIEWS_CORNERS),$(call views_flow,$(1),iwa_slice)/abstract/iwa_slice_$(corner).lib \
 	$(FLOW_BUILD)/iwa_commit/abstract/iwa_commit_$(corner).lib)
 views_blocks_eco_iwa = $(ECO_BLOCKS_iwa)
+views_blocks_metal_iwa = $(ECO_BLOCKS_iwa)
 
 views_inputs = $(addprefix $(call views_db,$(1),$(2))/$(VIEWS_STAGE).,odb sdc v) $(call views_flow,$(1),$(2))/final.gds \
 	$(if $(filter iwa,$(2)),$(call views_block_libs,$(1)))
@@ -68,7 +69,7 @@ $(call views_record,$(1),$(2)): $(wildcard $(call views_inputs,$(1),$(2))) $(VIE
 
 views-$(1)-$(2): $(call views_record,$(1),$(2))
 endef
-$(foreach r,$(VIEWS_REVISIONS),$(foreach l,$(filter-out $(if $(filter eco,$(r)),iwa_commit),$(VIEWS_LEVELS)),$(eval $(call views_rules,$(r),$(l)))))
+$(foreach r,$(VIEWS_REVISIONS),$(foreach l,$(filter-out $(if $(filter eco,$(r)),iwa_commit) $(if $(filter metal,$(r)),iwa_commit iwa_slice),$(VIEWS_LEVELS)),$(eval $(call views_rules,$(r),$(l)))))
 
 # The commit unit has no ECO, so the ECO revision hands off the base views.
 $(call views_record,eco,iwa_commit): $(call views_record,base,iwa_commit)
@@ -81,6 +82,23 @@ $(call views_record,eco,iwa_commit): $(call views_record,base,iwa_commit)
 		--snapshot $(call views_work,base,iwa_commit)/inputs.json --record $@
 
 views-eco-iwa_commit: $(call views_record,eco,iwa_commit)
+
+# The metal revision changes the top only, so it hands off the ECO slice's
+# views and the base commit unit's.
+define views_copy_rules
+$(call views_record,metal,$(1)): $(call views_record,$(2),$(1))
+	rm -rf $(call views_out,metal,$(1)) $(call views_work,metal,$(1)) $(VIEWS_BUILD)/manifest.csv
+	mkdir -p $(call views_out,metal,$(1)) $(call views_work,metal,$(1))
+	cp -l $(call views_out,$(2),$(1))/* $(call views_out,metal,$(1))/
+	python3 $(PROJECT_DIR)/scripts/views_manifest.py level --root $(PROJECT_DIR) --revision metal --level $(1) \
+		--folder $(call views_out,metal,$(1)) --database $(call views_db,$(2),$(1))/$(VIEWS_STAGE).odb \
+		--netlist $(call views_db,$(2),$(1))/$(VIEWS_STAGE).v --gds $(call views_flow,$(2),$(1))/final.gds \
+		--snapshot $(call views_work,$(2),$(1))/inputs.json --record $$@
+
+views-metal-$(1): $(call views_record,metal,$(1))
+endef
+$(eval $(call views_copy_rules,iwa_slice,eco))
+$(eval $(call views_copy_rules,iwa_commit,base))
 
 $(foreach r,$(VIEWS_REVISIONS),views-$(r)): views-%: $(foreach l,$(VIEWS_LEVELS),views-%-$(l))
 
