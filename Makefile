@@ -80,17 +80,43 @@ ci-early:
 
 ci-floorplan: check-floorplan-iwa_slice
 
-# The whole rebuild and sign-off of both revisions, outside CI. Levels that
-# do not wait for each other run side by side, each tool at its pinned thread
-# count. Every part writes its verdict and its time into build/signoff-runs,
-# and the target fails unless every part passed.
+# The whole rebuild and sign-off of the three revisions, outside CI. Parts
+# that do not wait for each other run side by side, each tool at a pinned
+# thread count. A part reserves the memory that it was measured to need and
+# starts only while the reservations fit SIGNOFF_MEMORY_GB, so that the
+# machine never runs out of memory. Every part writes its verdict, peak
+# memory and duration into build/signoff-runs, and the target fails unless
+# every part passed.
+#
+# Every level is signed off with the release bars, which include every check
+# of a plain run and compare the main figures with runs/signoff.csv. With
+# SIGNOFF_RECORD=1 a plain run of each level first renews that file, and the
+# level's release run waits for it.
 SIGNOFF_RUNS := $(PROJECT_DIR)/build/signoff-runs
 SIGNOFF_JOBS ?= 8
+SIGNOFF_CORES ?= 4
+SIGNOFF_MEMORY_GB ?= 40
 SIGNOFF_RECORD ?=
-RELEASE_BUILD := build/signoff-release
-SIGNOFF_PARTS := base-iwa_slice base-iwa_commit base-iwa eco-iwa_slice eco-iwa \
-	release-base-iwa_slice release-base-iwa_commit release-base-iwa release-eco-iwa_slice release-eco-iwa \
-	checks-base checks-eco moved-eco
+SIGNOFF_LEVEL_RUNS := base-iwa_slice base-iwa_commit base-iwa eco-iwa_slice eco-iwa metal-iwa
+SIGNOFF_PARTS := $(addprefix release-,$(SIGNOFF_LEVEL_RUNS)) $(if $(SIGNOFF_RECORD),$(addprefix plain-,$(SIGNOFF_LEVEL_RUNS))) \
+	checks-base checks-eco checks-metal moved-eco views
+
+# peak memory in GB of each part, as measured in run signoff-02, with room
+SIGNOFF_NEED_layout-iwa_slice = 3
+SIGNOFF_NEED_layout-iwa_commit = 5
+SIGNOFF_NEED_layout-iwa = 8
+SIGNOFF_NEED_layout-eco-iwa_slice = 3
+SIGNOFF_NEED_layout-eco-iwa = 8
+SIGNOFF_NEED_layout-metal-iwa = 8
+SIGNOFF_NEED_iwa_slice = 6
+SIGNOFF_NEED_iwa_commit = 10
+SIGNOFF_NEED_iwa = 14
+SIGNOFF_NEED_checks-base = 8
+SIGNOFF_NEED_checks-eco = 8
+SIGNOFF_NEED_checks-metal = 8
+SIGNOFF_NEED_moved-eco = 2
+SIGNOFF_NEED_views = 6
+signoff_need = $(or $(SIGNOFF_NEED_$(1)),$(SIGNOFF_NEED_$(lastword $(subst -, ,$(1)))))
 
 signoff:
 	@rm -rf $(SIGNOFF_RUNS)
@@ -99,15 +125,17 @@ signoff:
 	-$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(addprefix $(SIGNOFF_RUNS)/,$(SIGNOFF_PARTS))
 	@echo "make signoff of $$(git rev-parse --short HEAD), $$(( ($$(date -u +%s) - $$(cat $(SIGNOFF_RUNS)/start)) / 60 )) minutes"
 	@cat $(SIGNOFF_RUNS)/*.verdict
-	@! grep -q " FAIL " $(SIGNOFF_RUNS)/*.verdict
+	@! grep -q " FAIL" $(SIGNOFF_RUNS)/*.verdict
 	@test $$(ls $(addprefix $(SIGNOFF_RUNS)/,$(addsuffix .verdict,$(SIGNOFF_PARTS))) | wc -l) -eq $(words $(SIGNOFF_PARTS))
 
 # part name, command, and 1 where a failure stops what waits for the part;
-# the verdict line holds the command's last line
+# the verdict line holds the command's last line, its peak memory and time
 define signoff_part
-	@start=$$(date -u +%s); mkdir -p $(SIGNOFF_RUNS); \
-	if $(2) > $(SIGNOFF_RUNS)/$(1).log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
-	echo "$(1) $$verdict $$(( ($$(date -u +%s) - start) / 60 )) min: $$(tail -1 $(SIGNOFF_RUNS)/$(1).log)" \
+	@mkdir -p $(SIGNOFF_RUNS); \
+	if python3 $(PROJECT_DIR)/scripts/peak_run.py --name $(1) --need $(call signoff_need,$(1)) \
+		--budget $(SIGNOFF_MEMORY_GB) --ledger $(SIGNOFF_RUNS)/ledger.json --report $(SIGNOFF_RUNS)/$(1).peak \
+		-- sh -c '$(2)' > $(SIGNOFF_RUNS)/$(1).log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	echo "$(1) $$verdict: $$(tail -1 $(SIGNOFF_RUNS)/$(1).log) [$$(cat $(SIGNOFF_RUNS)/$(1).peak)]" \
 		| tee $(SIGNOFF_RUNS)/$(1).verdict; \
 	test $$verdict = PASS -o -z "$(3)" && touch $(SIGNOFF_RUNS)/$(1)
 endef
@@ -127,60 +155,103 @@ $(SIGNOFF_RUNS)/layout-eco-iwa_slice: $(SIGNOFF_RUNS)/layout-iwa_slice
 $(SIGNOFF_RUNS)/layout-eco-iwa: $(SIGNOFF_RUNS)/layout-iwa $(SIGNOFF_RUNS)/layout-eco-iwa_slice
 	$(call signoff_part,layout-eco-iwa,$(MAKE) --no-print-directory -j1 eco-iwa,1)
 
-# whole sign-off runs; the top's check of its levels reads the partitions' runs
-signoff_record = $(if $(SIGNOFF_RECORD),--record)
+$(SIGNOFF_RUNS)/layout-metal-iwa: $(SIGNOFF_RUNS)/layout-eco-iwa
+	$(call signoff_part,layout-metal-iwa,$(MAKE) --no-print-directory -j1 metal-sources metal-iwa,1)
 
-$(SIGNOFF_RUNS)/base-iwa_slice: $(SIGNOFF_RUNS)/layout-iwa_slice
-	$(call signoff_part,base-iwa_slice,$(SIGNOFF) run signoff/iwa_slice.toml $(signoff_record))
+# Sign-off runs. The top's check of its levels reads the partitions' runs in
+# the default folders, which hold the plain runs where there are any and the
+# release runs otherwise.
+signoff_config = signoff/$(lastword $(subst -, ,$(1))).toml $(if $(filter-out base,$(firstword $(subst -, ,$(1)))),-D revision=$(firstword $(subst -, ,$(1))))
+signoff_name = $(lastword $(subst -, ,$(1)))$(if $(filter-out base,$(firstword $(subst -, ,$(1)))),-$(firstword $(subst -, ,$(1))))
+signoff_ready = $(SIGNOFF_RUNS)/$(if $(SIGNOFF_RECORD),plain,release)-$(1)
+signoff_layout_base-iwa_slice = layout-iwa_slice
+signoff_layout_base-iwa_commit = layout-iwa_commit
+signoff_layout_base-iwa = layout-iwa
+signoff_layout_eco-iwa_slice = layout-eco-iwa_slice
+signoff_layout_eco-iwa = layout-eco-iwa
+signoff_layout_metal-iwa = layout-metal-iwa
+signoff_levels_base-iwa = base-iwa_slice base-iwa_commit
+signoff_levels_eco-iwa = eco-iwa_slice base-iwa_commit
+signoff_levels_metal-iwa = eco-iwa_slice base-iwa_commit
 
-$(SIGNOFF_RUNS)/base-iwa_commit: $(SIGNOFF_RUNS)/layout-iwa_commit
-	$(call signoff_part,base-iwa_commit,$(SIGNOFF) run signoff/iwa_commit.toml $(signoff_record))
+define signoff_run_rules
+$(SIGNOFF_RUNS)/plain-$(1): $(SIGNOFF_RUNS)/$(signoff_layout_$(1)) $(foreach level,$(signoff_levels_$(1)),$(SIGNOFF_RUNS)/plain-$(level))
+	$$(call signoff_part,plain-$(1),$(SIGNOFF) run $(call signoff_config,$(1)) -j $(SIGNOFF_CORES) --record,1)
 
-$(SIGNOFF_RUNS)/base-iwa: $(SIGNOFF_RUNS)/layout-iwa $(SIGNOFF_RUNS)/base-iwa_slice $(SIGNOFF_RUNS)/base-iwa_commit
-	$(call signoff_part,base-iwa,$(SIGNOFF) run signoff/iwa.toml $(signoff_record))
+$(SIGNOFF_RUNS)/release-$(1): $(SIGNOFF_RUNS)/$(signoff_layout_$(1)) $(if $(SIGNOFF_RECORD),$(SIGNOFF_RUNS)/plain-$(1)) \
+		$(foreach level,$(signoff_levels_$(1)),$(call signoff_ready,$(level)))
+	$$(call signoff_part,release-$(1),$(SIGNOFF) run $(call signoff_config,$(1)) -j $(SIGNOFF_CORES) --release \
+		$(if $(SIGNOFF_RECORD),--out build/signoff-release/$(call signoff_name,$(1))))
+endef
+$(foreach run,$(SIGNOFF_LEVEL_RUNS),$(eval $(call signoff_run_rules,$(run))))
 
-$(SIGNOFF_RUNS)/eco-iwa_slice: $(SIGNOFF_RUNS)/layout-eco-iwa_slice
-	$(call signoff_part,eco-iwa_slice,$(SIGNOFF) run signoff/iwa_slice.toml -D revision=eco $(signoff_record))
-
-$(SIGNOFF_RUNS)/eco-iwa: $(SIGNOFF_RUNS)/layout-eco-iwa $(SIGNOFF_RUNS)/eco-iwa_slice $(SIGNOFF_RUNS)/base-iwa_commit
-	$(call signoff_part,eco-iwa,$(SIGNOFF) run signoff/iwa.toml -D revision=eco $(signoff_record))
-
-# The release bars, each in a folder of its own, after the plain run of the
-# same level, whose figures a run with SIGNOFF_RECORD=1 records first. The
-# top's check of its levels reads the partitions' plain runs.
-$(SIGNOFF_RUNS)/release-base-iwa_slice: $(SIGNOFF_RUNS)/base-iwa_slice
-	$(call signoff_part,release-base-iwa_slice,$(SIGNOFF) run signoff/iwa_slice.toml --release --out $(RELEASE_BUILD)/iwa_slice)
-
-$(SIGNOFF_RUNS)/release-base-iwa_commit: $(SIGNOFF_RUNS)/base-iwa_commit
-	$(call signoff_part,release-base-iwa_commit,$(SIGNOFF) run signoff/iwa_commit.toml --release --out $(RELEASE_BUILD)/iwa_commit)
-
-$(SIGNOFF_RUNS)/release-base-iwa: $(SIGNOFF_RUNS)/base-iwa
-	$(call signoff_part,release-base-iwa,$(SIGNOFF) run signoff/iwa.toml --release --out $(RELEASE_BUILD)/iwa)
-
-$(SIGNOFF_RUNS)/release-eco-iwa_slice: $(SIGNOFF_RUNS)/eco-iwa_slice
-	$(call signoff_part,release-eco-iwa_slice,$(SIGNOFF) run signoff/iwa_slice.toml -D revision=eco --release \
-		--out $(RELEASE_BUILD)/iwa_slice-eco)
-
-$(SIGNOFF_RUNS)/release-eco-iwa: $(SIGNOFF_RUNS)/eco-iwa
-	$(call signoff_part,release-eco-iwa,$(SIGNOFF) run signoff/iwa.toml -D revision=eco --release --out $(RELEASE_BUILD)/iwa-eco)
-
-# the project's own checks of each revision, and the ECOs' moved shares
-$(SIGNOFF_RUNS)/checks-base: $(SIGNOFF_RUNS)/base-iwa
-	$(call signoff_part,checks-base,$(MAKE) --no-print-directory -j1 -k checks \
+# the project's own checks of each revision, the ECOs' moved shares and the
+# hand-off views
+$(SIGNOFF_RUNS)/checks-base: $(call signoff_ready,base-iwa)
+	$(call signoff_part,checks-base,$(MAKE) --no-print-directory -j1 -k checks check-spares \
 		SLVT_NETLISTS="$(foreach level,$(LEVELS),$(FLOW_BUILD)/$(level)/final.v)")
 
-$(SIGNOFF_RUNS)/checks-eco: $(SIGNOFF_RUNS)/eco-iwa
+$(SIGNOFF_RUNS)/checks-eco: $(call signoff_ready,eco-iwa)
 	$(call signoff_part,checks-eco,$(MAKE) --no-print-directory -j1 -k checks-eco)
+
+$(SIGNOFF_RUNS)/checks-metal: $(call signoff_ready,metal-iwa)
+	$(call signoff_part,checks-metal,$(MAKE) --no-print-directory -j1 -k checks-metal)
 
 $(SIGNOFF_RUNS)/moved-eco: $(SIGNOFF_RUNS)/layout-eco-iwa
 	$(call signoff_part,moved-eco,$(MAKE) --no-print-directory -j1 eco-moved-iwa_slice eco-moved-iwa)
 
-# The ECO revision's levels seen as the base's are, so that the same checks
-# read them: the ECO slice and top, and the base commit unit.
+$(SIGNOFF_RUNS)/views: $(SIGNOFF_RUNS)/layout-metal-iwa
+	$(call signoff_part,views,$(MAKE) --no-print-directory -j1 views $(if $(SIGNOFF_RUN),views-record))
+
+# The views' manifest of a recorded run is committed beside its record, so
+# that a receiver can check a rebuild against what was released.
+SIGNOFF_RUN ?=
+
+.PHONY: views-record
+views-record:
+	@test -n "$(SIGNOFF_RUN)" || { echo "SIGNOFF_RUN names the run, such as signoff-02"; exit 1; }
+	{ echo "# generated by scripts/views_manifest.py (make views) in run $(SIGNOFF_RUN), paths below build/views"; \
+		cat $(VIEWS_BUILD)/manifest.csv; } > runs/$(SIGNOFF_RUN)-views.csv
+
+# spare cells of every level against the plan; in the metal revision the
+# top's spares in use must be those that its stage took
+SPARES_BUILD ?= $(PROJECT_DIR)/build/checks/spares
+SPARES_USED_iwa ?=
+SPARE_CASES = tests/cases/spares
+
+.PHONY: check-spares check-spares-bad-case
+check-spares:
+	@mkdir -p $(SPARES_BUILD)
+	@status=0; for level in $(LEVELS); do \
+		settings=$(PROJECT_DIR)/build/flow/$$level/flow_settings.txt; \
+		test -f $$settings || $(MAKE) --no-print-directory FLOW_BUILD=$(PROJECT_DIR)/build/flow $$settings > /dev/null || status=1; \
+		used=""; if [ $$level = iwa ] && [ -n "$(SPARES_USED_iwa)" ]; then used="--used $(SPARES_USED_iwa)"; fi; \
+		python3 scripts/checks/spares.py flow/$$level/floorplan.toml $$settings $(FLOW_BUILD)/$$level/final.def $$used \
+			> $(SPARES_BUILD)/$$level.txt 2>&1 || status=1; \
+		sed "s/^/$$level: /" $(SPARES_BUILD)/$$level.txt; \
+	done; exit $$status
+
+# the check must pass the good case and fail the bad one on each fault
+check-spares-bad-case:
+	python3 scripts/checks/spares.py $(SPARE_CASES)/targets.toml $(SPARE_CASES)/settings.txt $(SPARE_CASES)/good.def
+	@mkdir -p $(SPARES_BUILD)
+	if python3 scripts/checks/spares.py $(SPARE_CASES)/targets.toml $(SPARE_CASES)/settings.txt $(SPARE_CASES)/bad.def \
+		--used $(SPARE_CASES)/used.txt > $(SPARES_BUILD)/bad_case.txt; then \
+		echo "spares.py passed the bad case"; exit 1; fi
+	while IFS= read -r line; do \
+		grep -qxF -- "$$line" $(SPARES_BUILD)/bad_case.txt || { echo "missing: $$line"; exit 1; }; \
+	done < $(SPARE_CASES)/expected.txt
+	@echo "spares.py failed on the bad case, as it should"
+
+# Each revision's levels seen as the base's are, so that the same checks read
+# them: the ECO revision's slice and top with the base commit unit, and the
+# metal revision's top with the ECO slice and the base commit unit.
 ECO_LEVELS_VIEW := $(ECO_BUILD)/levels
 ECO_SIGNOFF_VIEW := $(ECO_BUILD)/signoff-levels
+METAL_LEVELS_VIEW := $(METAL_BUILD)/levels
+METAL_SIGNOFF_VIEW := $(METAL_BUILD)/signoff-levels
 
-.PHONY: checks-eco
+.PHONY: checks-eco checks-metal
 checks-eco:
 	rm -rf $(ECO_LEVELS_VIEW) $(ECO_SIGNOFF_VIEW)
 	mkdir -p $(ECO_LEVELS_VIEW) $(ECO_SIGNOFF_VIEW)
@@ -190,10 +261,26 @@ checks-eco:
 	ln -s $(PROJECT_DIR)/build/signoff/iwa-eco $(ECO_SIGNOFF_VIEW)/iwa
 	ln -s $(PROJECT_DIR)/build/signoff/iwa_slice-eco $(ECO_SIGNOFF_VIEW)/iwa_slice
 	ln -s $(PROJECT_DIR)/build/signoff/iwa_commit $(ECO_SIGNOFF_VIEW)/iwa_commit
-	$(MAKE) --no-print-directory -k check-scan check-flat-timing check-clock-tree check-ir-sum check-slvt \
+	$(MAKE) --no-print-directory -k check-scan check-flat-timing check-clock-tree check-ir-sum check-slvt check-spares \
 		FLOW_BUILD=$(ECO_LEVELS_VIEW) SIGNOFF_BUILD=$(ECO_SIGNOFF_VIEW) \
 		FLAT_BUILD=$(PROJECT_DIR)/build/checks/eco/flat SCAN_BUILD=$(PROJECT_DIR)/build/checks/eco/scan \
+		SPARES_BUILD=$(PROJECT_DIR)/build/checks/eco/spares \
 		SLVT_NETLISTS="$(foreach level,$(LEVELS),$(ECO_LEVELS_VIEW)/$(level)/final.v)"
+
+checks-metal:
+	rm -rf $(METAL_LEVELS_VIEW) $(METAL_SIGNOFF_VIEW)
+	mkdir -p $(METAL_LEVELS_VIEW) $(METAL_SIGNOFF_VIEW)
+	ln -s $(METAL_FLOW)/iwa $(METAL_LEVELS_VIEW)/iwa
+	ln -s $(ECO_FLOW)/iwa_slice $(METAL_LEVELS_VIEW)/iwa_slice
+	ln -s $(FLOW_BUILD)/iwa_commit $(METAL_LEVELS_VIEW)/iwa_commit
+	ln -s $(PROJECT_DIR)/build/signoff/iwa-metal $(METAL_SIGNOFF_VIEW)/iwa
+	ln -s $(PROJECT_DIR)/build/signoff/iwa_slice-eco $(METAL_SIGNOFF_VIEW)/iwa_slice
+	ln -s $(PROJECT_DIR)/build/signoff/iwa_commit $(METAL_SIGNOFF_VIEW)/iwa_commit
+	$(MAKE) --no-print-directory -k check-scan check-flat-timing check-clock-tree check-ir-sum check-slvt check-spares \
+		FLOW_BUILD=$(METAL_LEVELS_VIEW) SIGNOFF_BUILD=$(METAL_SIGNOFF_VIEW) \
+		FLAT_BUILD=$(PROJECT_DIR)/build/checks/metal/flat SCAN_BUILD=$(PROJECT_DIR)/build/checks/metal/scan \
+		SPARES_BUILD=$(PROJECT_DIR)/build/checks/metal/spares SPARES_USED_iwa=$(metal_results)/metal_spares.txt \
+		SLVT_NETLISTS="$(foreach level,$(LEVELS),$(METAL_LEVELS_VIEW)/$(level)/final.v)"
 
 $(foreach level,$(LEVELS),signoff-$(level)): signoff-%:
 	$(MAKE) --no-print-directory synth-$* final-$*
