@@ -75,7 +75,7 @@ netlist-$(1): $(call flow_results,$(1))/1_2_yosys.v $(MACRO_VIEWS)
 
 # a change to the layout scripts or settings restarts the level at the floorplan
 $(call flow_results,$(1))/flow_inputs.stamp: $(PROJECT_DIR)/flow/common.mk $(PROJECT_DIR)/flow/$(1)/config.mk \
-		$(wildcard $(addprefix $(PROJECT_DIR)/flow/scripts,/floorplan_util.tcl /fastroute.tcl /scan_*.tcl /*_$(call flow_tag,$(1)).tcl)) \
+		$(wildcard $(addprefix $(PROJECT_DIR)/flow/scripts,/floorplan_util.tcl /fastroute.tcl /scan_*.tcl /spare_cells.tcl /post_global_place.tcl /*_$(call flow_tag,$(1)).tcl)) \
 		$(call flow_results,$(1))/1_2_yosys.v \
 		$(if $(filter iwa,$(1)),$(foreach p,$(PARTITIONS),$(FLOW_BUILD)/$(p)/abstract/$(p).lef))
 	rm -f $(call flow_results,$(1))/2_* $(call flow_results,$(1))/3_*
