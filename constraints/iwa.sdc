@@ -19,10 +19,12 @@ set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # mode
-# The flow may set IWA_SCAN_EN=free, so that its hold repair sees the shift paths.
-if {![info exists ::env(IWA_SCAN_EN)] || $::env(IWA_SCAN_EN) ne "free"} {
-    # scan_en selects the mode: 0 for functional capture, 1 for shift
-    set_case_analysis [dict get {func 0 shift 1} $mode] [get_ports scan_en]
+# scan_en is held low in func. In shift it switches between loads and
+# captures, and is timed as an input like the others. The flow may set
+# IWA_SCAN_EN=free, so that its hold repair sees the shift paths.
+if {$mode eq "func" && (![info exists ::env(IWA_SCAN_EN)] || $::env(IWA_SCAN_EN) ne "free")} {
+    # scan_en is 0 in functional operation
+    set_case_analysis 0 [get_ports scan_en]
 }
 
 # on-chip variation
@@ -85,6 +87,18 @@ foreach {patterns delay} $budgets {
 
 # apb
 port_budget $apb [ports_of input [concat apb_p* $apb_scan]] [ports_of output [concat apb_p* $apb_scan]] 4000
+
+# In shift, scan_en also enables chain 15 and releases the APB reset, so it
+# is timed against apb_clk as well, with the APB pins' budget.
+if {$mode eq "shift"} {
+    set_input_delay {*}$apb -max 4000 -add_delay [get_ports scan_en]
+    set_input_delay {*}$apb -min 0 -add_delay [get_ports scan_en]
+    # The tester moves scan_en in step with both clocks, so its launch on clk
+    # is bounded by one shift period on the APB side, where apb_clk times it.
+    set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks apb_clk]
+    # the same for its launch on apb_clk into the core, where clk times it
+    set_max_delay -ignore_clock_latency $core_period -from [get_clocks apb_clk] -through [get_ports scan_en] -to [get_clocks clk]
+}
 
 # clock-domain crossings
 # The APB bridge passes Gray-coded pointers and held words between the two

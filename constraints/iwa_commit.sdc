@@ -17,10 +17,12 @@ set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # mode
-# The flow may set IWA_SCAN_EN=free, so that its hold repair sees the shift paths.
-if {![info exists ::env(IWA_SCAN_EN)] || $::env(IWA_SCAN_EN) ne "free"} {
-    # scan_en selects the mode: 0 for functional capture, 1 for shift
-    set_case_analysis [dict get {func 0 shift 1} $mode] [get_ports scan_en]
+# scan_en is held low in func. In shift it switches between loads and
+# captures, and is timed as an input like the others. The flow may set
+# IWA_SCAN_EN=free, so that its hold repair sees the shift paths.
+if {$mode eq "func" && (![info exists ::env(IWA_SCAN_EN)] || $::env(IWA_SCAN_EN) ne "free")} {
+    # scan_en is 0 in functional operation
+    set_case_analysis 0 [get_ports scan_en]
 }
 
 # on-chip variation

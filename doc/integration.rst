@@ -429,7 +429,7 @@ Scan
 
 The top has 16 scan chains, with the ports ``scan_in[15:0]``,
 ``scan_out[15:0]`` and ``scan_en``.
-``scan_en`` is 1 in the shift mode, in which both clocks run at 10 ns
+``scan_en`` is 1 while the chains shift, with both clocks at 10 ns
 (100 MHz), and must be held at 0 in functional operation.
 
 .. list-table::
@@ -457,8 +457,49 @@ the test program must take each chain's inversion from the stitched
 netlist.
 The clock gates' test enable is driven by ``scan_en``, so the gated queue
 entries shift.
-``scan_en`` is held constant in both timing modes, so the delay from its
-pin to the scan flops is not timed.
+
+In the shift mode ``scan_en`` is timed as an input with the budget of the
+other scan pins, against ``clk`` and also against ``apb_clk``, because it
+enables chain 15 and releases the APB reset.
+Inside the block it drives a buffer tree to every scan flop, clock gate and
+partition (Design plan, section Scan enable).
+The hub must meet the following at the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requirement at the ``scan_en`` pin, shift mode
+     - Value
+   * - latest change after a rising edge of ``clk``, counted from the mean
+       clock arrival at the block's registers
+     - 4 ns (40% of the period)
+   * - earliest change after that edge
+     - 0 ps
+   * - the same window after a rising edge of ``apb_clk``
+     - 0 ps to 4 ns
+   * - level from the last shift edge of a load until the capture edge has
+       passed
+     - 0
+
+Both clocks must therefore run in step in the shift mode.
+For a capture ``scan_en`` falls within the window after the last shift
+edge, and it must hold at 0 until the capture edge has passed.
+It may rise again from that edge on, within the window.
+The block times ``scan_en`` at the shift period only, so the capture edge
+must come at least one shift period after the last shift edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slack of the ``scan_en`` paths, shift mode
+     - Value
+     - Run
+   * - setup at SS, top with the partitions' views
+     - +4.573 ns
+     - sign-off of a trial layout at commit 8714ad6
+   * - hold at FF, top with the partitions' views
+     - +161.3 ps
+     - sign-off of a trial layout at commit 8714ad6
 
 .. list-table::
    :header-rows: 1
@@ -637,8 +678,12 @@ Open items
 * The top's global routing ends with one gcell edge over capacity in the
   north channel, where detailed routing has no violation (run route-08).
 * The input transition and capacitance of the clock pins are not recorded.
-* The delay from the ``scan_en`` pin to the scan flops is not timed in
-  either mode.
+* The partitions' views are written from the flow's constraints, which cut
+  the paths from ``scan_en``, so the views have no timing arcs at
+  ``scan_en`` and the top then times it to the partition pins as a load
+  only.
+  The ``scan_en`` slack in section Scan was measured with views that keep
+  those arcs.
 * No halo or keep-out around the block in the hub has been set or checked.
 * Timing figures through an SRAM, at the block and in its views, rest on
   typical-only macro models.

@@ -417,8 +417,14 @@ Resets.
      - 0
      - setup at SS, hold at SS and FF, port budgets
    * - shift
-     - 1
-     - setup and hold of the shift paths at 100 MHz on both clocks
+     - 1 while the chains shift, 0 for each capture
+     - setup and hold of the shift paths and of ``scan_en`` at 100 MHz on
+       both clocks
+
+In shift ``scan_en`` is timed as an input with the port budget of its
+level, at the top against both clocks, because it also enables the
+``apb_clk`` chain and releases the APB reset.
+Section Scan enable describes its buffer tree.
 
 Floorplan
 ---------
@@ -1071,6 +1077,119 @@ With the routed counts, which include the clock tree and the hold buffers,
 that is 403 of 20,185 instances in a slice and 1,021 of 51,084 in the top.
 Both ECOs move none.
 
+Spare cells
+-----------
+
+Every level carries spare cells in its base layers, so that a later change
+can be made in metal alone.
+They are placed in clusters after global placement, with every input tied
+low through the cluster's own TIELOx1 and every output left open.
+The gates and ties are dont_touch, so that repair neither sizes nor removes
+them.
+The spare flops are left free, because the tree builder refuses a
+dont_touch sink, and their clock pins join the level's main clock net before
+the tree is built, so that each is a balanced sink of the tree from the
+start.
+A spare flop's QN feeds its own SI and its SE is tied low, because a clocked
+output with no load would be an unconstrained endpoint.
+The scan stitcher runs before the spares exist, so no spare flop is on a
+chain.
+A metal change that takes a spare flop therefore adds an unscanned register,
+which is a test-coverage loss that the change must list.
+
+Each cluster holds the cells below, all in LVT, the Vt of the level's flops.
+The kit has no 2:1 mux cell, so AO22x1 with one of the inverters on the
+select stands in for one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use in a change
+   * - NAND2x1, NOR2x1
+     - 2 each
+     - two-input logic and the AND and OR of two terms
+   * - NAND3x1, NOR3x1
+     - 2 each
+     - wider terms, such as a decode or the OR of a small counter
+   * - INVx1, INVx3
+     - 2 and 1
+     - polarity, and a stronger drive for a net with many loads
+   * - BUFx2, BUFx4
+     - 1 each
+     - a repeater for a long new net
+   * - AOI21x1, OAI21x1
+     - 1 each
+     - an AND-OR in one stage, such as a set-and-hold term
+   * - XOR2x1
+     - 1
+     - a compare or a parity bit
+   * - AO22x1
+     - 1
+     - a 2:1 mux
+   * - SDFHx1
+     - 2
+     - a new register, on the clock tree but off the chains
+   * - TIELOx1
+     - 1
+     - the tie of the cluster's inputs
+
+A cluster is placed on a register, so never on a macro, a partition or in a
+keep-out.
+The first cluster goes on any register, and each further one on the
+register farthest from all clusters so far, until every register of the
+level lies within SPARE_RADIUS = 25 um (Manhattan) of one.
+Three rounds then move each cluster to the register nearest the mean of the
+registers that it serves, and the cover is completed again.
+The plan's limit is 30 um, measured on the routed layout from each register
+to the mean place of the nearest cluster's cells, which legalization moves by
+a few microns (``make check-spares``).
+
+The distance follows from the ECO reserves above.
+A change through one spare gate adds at most twice the distance in wire, 60
+um, which is about 9 fF and 2.2 kOhm on M3, or about 10 ps of RC and the
+time that an x1 gate needs to drive 9 fF more at SS.
+One gate level taken from a cluster at the limit therefore fits inside the
+100 ps reserves of the ingress header and the APB decode, and inside the
+60 ps of S3 only when the new term enters near the end of the path.
+A tighter radius would multiply the clusters, since they grow with the area
+that they cover.
+
+The counts below are those of the trial layout that first placed the
+spares, at the committed mix.
+The routed figures of the release run stand in the README.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Registers
+     - Clusters
+     - Spare cells
+     - Farthest register at placement
+   * - iwa_slice
+     - 4,479
+     - 18
+     - 360
+     - 22.3 um
+   * - iwa_commit
+     - 13,804
+     - 42
+     - 840
+     - 23.6 um
+   * - iwa (top)
+     - 4,353
+     - 45
+     - 900
+     - 19.7 um
+
+Repair, resizing, the scan stitcher and the ECO stage leave the spares in
+place and unconnected, and the ECO revision's frozen check holds their
+places with every other cell's.
+A metal change connects spares only: it adds, removes, moves and resizes no
+instance, and routes only the nets whose pins it changed.
+
 Scan
 ----
 
@@ -1118,6 +1237,136 @@ ASAP7's scan flop has only an inverted output, so a chain can invert, and the
 shift simulation takes each chain's inversion from the stitched netlist.
 The ECOs' new flops join the nearest existing chain, except the synchronizer
 flops, which stay off the chains.
+
+Scan enable
+~~~~~~~~~~~
+
+``scan_en`` drives the SE pin of every scan flop and the test enable of
+every clock gate.
+At the top it also drives the five partitions' ``scan_en`` pins and, through
+one inverter, the logic that holds both synchronized resets inactive.
+Each level builds a buffer tree for it after global placement, in place of
+the buffers that repair put on the net, and holds every cell and net of the
+tree (dont_touch), so that later repair leaves it as built.
+Detailed placement then legalizes its cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the tree
+     - Cell
+     - Rule
+   * - leaf
+     - BUFx6f_ASAP7_75t_R
+     - at most 32 loads within 60 um (half-perimeter), grouped by halving the
+       longer side of their box
+   * - mid
+     - BUFx12f_ASAP7_75t_R
+     - the fewest levels whose even fanout is 8 or less, up to a single
+       buffer
+   * - repeater
+     - BUFx12f_ASAP7_75t_R
+     - spaced evenly on any branch longer than 150 um, and on the trunk from
+       the port to the single mid buffer
+   * - root
+     - BUFx12f_ASAP7_75t_R
+     - the port's own buffer
+
+Each buffer stands on the load nearest the centroid of what it drives, so
+that none lands on a macro or a partition.
+RVT cells meet the 10 ns shift clock with room and keep the tree out of the
+SLVT share.
+
+The limits follow from the loads.
+An SE pin takes about 1.0 fF, so a leaf drives at most 33 fF of pins, and
+the routed leaf nets come to 59 fF at most, a third of what a BUFx6f may
+drive.
+The span bound matters at the top, where the flops stand in the channels
+and 32 of them could otherwise stretch along one.
+150 um of wire at the flow's 32 ohm/um and 0.17 fF/um has an RC delay of
+about 60 ps, so repeaters at that spacing keep the slew at the far end of a
+long branch near that of a leaf.
+The fanout of 8 keeps the single mid buffer to a few branches.
+A first trial of the top with a fanout of 16 and no branch repeaters gave
+that buffer 14 branches across the die, with up to 1.27 ns of slew at their
+ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Loads
+     - Leaves
+     - Mid levels (fanout)
+     - Repeaters
+     - Cells
+   * - ``iwa_slice``
+     - 4,479: 4,398 scan flops, 81 clock gates
+     - 140
+     - 3 (6, 5, 5)
+     - none
+     - 171
+   * - ``iwa_commit``
+     - 13,804: 13,538 scan flops, 266 clock gates
+     - 433
+     - 3 (8, 8, 7)
+     - 1 on the trunk
+     - 498
+   * - ``iwa``
+     - 4,355: 4,349 scan flops, 5 partition pins, 1 inverter
+     - 187
+     - 3 (6, 6, 6)
+     - 2 on the trunk, 10 on branches
+     - 239
+
+A partition takes ``scan_en`` by 60% of the 10 ns shift period, so its tree
+has the 4 ns left, less the 35 ps uncertainty and the setup time of an SE
+pin (about 0.1 ns).
+The top takes it by 40% and must deliver it to the partition pins by their
+60%, which leaves its own tree 2 ns.
+For hold, the tree's delay to a load must exceed the time by which that
+load's clock arrives after the mean, plus its hold time and the 8 ps
+uncertainty.
+The clock tree of each level is built to a 30 ps skew bound, and each
+``scan_en`` tree takes more than 100 ps even at FF.
+The figures below were measured by sign-off in the shift mode on trial
+layouts of all three levels at commit 8714ad6, the top with partition views
+that keep their timing arcs at ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Shift mode, trial layouts at 8714ad6
+     - ``iwa_slice``
+     - ``iwa_commit``
+     - ``iwa``
+   * - delay from the root's input to the loads, SS
+     - 221 to 300 ps
+     - 307 to 506 ps
+     - 337 to 612 ps
+   * - delay from the root's input to the loads, FF
+     - 124 to 180 ps
+     - 181 to 332 ps
+     - 196 to 387 ps
+   * - worst slew in the tree, SS
+     - 130 ps
+     - 208 ps
+     - 135 ps
+   * - setup slack of the ``scan_en`` paths, SS
+     - +3,477 ps
+     - +3,206 ps
+     - +4,573 ps
+   * - hold slack of the ``scan_en`` paths, FF
+     - +94.5 ps
+     - +139.5 ps
+     - +161.3 ps
+
+At the top the partition pins keep at least +4,665 ps of setup slack at SS
+and +331 ps of hold slack at FF.
+In the partitions the worst slews are at clock gates, which the clock tree
+step moves after the tree is built, so that a few leaves reach them over
+longer wires.
+In the commit unit 7 of the 433 leaf nets exceed 150 ps at SS.
 
 Protocol models
 ---------------

@@ -34,7 +34,16 @@ export REMOVE_ABC_BUFFERS = 1
 export IWA_SCAN_EN = free
 
 # placement
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
+
+# spare cells, in clusters after global placement. The kit has no 2:1 mux
+# cell, so AO22x1 with an inverter on the select serves as one.
+export SPARE_RADIUS ?= 25
+export SPARE_TIE = TIELOx1_ASAP7_75t_L
+export SPARE_MIX = NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 2 NAND3x1_ASAP7_75t_L 2 NOR3x1_ASAP7_75t_L 2 \
+	INVx1_ASAP7_75t_L 2 INVx3_ASAP7_75t_L 1 BUFx2_ASAP7_75t_L 1 BUFx4_ASAP7_75t_L 1 \
+	AOI21x1_ASAP7_75t_L 1 OAI21x1_ASAP7_75t_L 1 XOR2x1_ASAP7_75t_L 1 AO22x1_ASAP7_75t_L 1 \
+	SDFHx1_ASAP7_75t_L 2
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
