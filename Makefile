@@ -95,22 +95,24 @@ ci-floorplan: check-floorplan-iwa_slice
 SIGNOFF_RUNS := $(PROJECT_DIR)/build/signoff-runs
 SIGNOFF_JOBS ?= 8
 SIGNOFF_CORES ?= 4
-SIGNOFF_MEMORY_GB ?= 40
+SIGNOFF_MEMORY_GB ?= 44
 SIGNOFF_RECORD ?=
 SIGNOFF_LEVEL_RUNS := base-iwa_slice base-iwa_commit base-iwa eco-iwa_slice eco-iwa metal-iwa
 SIGNOFF_PARTS := $(addprefix release-,$(SIGNOFF_LEVEL_RUNS)) $(if $(SIGNOFF_RECORD),$(addprefix plain-,$(SIGNOFF_LEVEL_RUNS))) \
 	checks-base checks-eco checks-metal moved-eco views
 
-# peak memory in GB of each part, as measured in run signoff-02, with room
+# Peak memory in GB of each part. The sign-off runs' figures are the peaks
+# of trial runs of the slice (7.0 and 8.1), the commit unit (14.3) and the
+# metal top, with room; the rest are estimates until run signoff-02.
 SIGNOFF_NEED_layout-iwa_slice = 3
 SIGNOFF_NEED_layout-iwa_commit = 5
 SIGNOFF_NEED_layout-iwa = 8
 SIGNOFF_NEED_layout-eco-iwa_slice = 3
 SIGNOFF_NEED_layout-eco-iwa = 8
 SIGNOFF_NEED_layout-metal-iwa = 8
-SIGNOFF_NEED_iwa_slice = 6
-SIGNOFF_NEED_iwa_commit = 10
-SIGNOFF_NEED_iwa = 14
+SIGNOFF_NEED_iwa_slice = 9
+SIGNOFF_NEED_iwa_commit = 15
+SIGNOFF_NEED_iwa = 13
 SIGNOFF_NEED_checks-base = 8
 SIGNOFF_NEED_checks-eco = 8
 SIGNOFF_NEED_checks-metal = 8
