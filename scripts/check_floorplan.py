@@ -194,18 +194,22 @@ def check_utilization(design, masters, targets, failures):
             max(r[1] + r[3] for r in rows), max(r[2] + heights.get(r[0], 0.0) for r in rows))
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     used = 0.0
-    for component in design["components"].values():
+    spare = 0.0
+    for name, component in design["components"].items():
         master = masters.get(component["master"])
         if master is None:
             failures.add("utilization", f"no LEF for {component['master']}")
             return
         if master["class"] in ("CORE", "BLOCK") and not component["master"].startswith(("FILLER", "DECAP")):
             used += master["size"][0] * master["size"][1]
+            if name.startswith("spare_"):
+                spare += master["size"][0] * master["size"][1]
     percent = 100.0 * used / core_area
     routed = any(design["wire_layers"].values())
     low, high = targets["routed_utilization_pct"] if routed else targets["placed_utilization_pct"]
     stage = "routed" if routed else "placed"
-    print(f"utilization {percent:.1f}% of a {core_area:.0f} um2 core ({stage}, target {low} to {high})")
+    print(f"utilization {percent:.1f}% of a {core_area:.0f} um2 core ({stage}, target {low} to {high}), "
+          f"{100.0 * (used - spare) / core_area:.1f}% without the spare cells")
     if not low <= percent <= high:
         failures.add("utilization", f"{percent:.1f}% is outside {low} to {high} for a {stage} design")
 
@@ -400,10 +404,17 @@ def check_chains(design, masters, targets, failures):
             ports += [p for p in ports_on.get(current, []) if p.startswith("scan_out")]
             for inst, pin in loads[current]:
                 master = components[inst]["master"]
+                through = re.match(r"^scan_in\[(\d+)\]$", pin)
                 if pin == "SI" and inst in scan:
                     found.append(inst)
                 elif PASS_THROUGH.match(master) and pin == "A":
                     out = net_of.get((inst, output_pin(inst)))
+                    if out:
+                        todo.append(out)
+                elif through and masters[master]["class"] == "BLOCK":
+                    # a partition's chain k runs from its scan_in[k] to its
+                    # scan_out[k], and its own check traces it inside
+                    out = net_of.get((inst, f"scan_out[{through.group(1)}]"))
                     if out:
                         todo.append(out)
         return found, ports
