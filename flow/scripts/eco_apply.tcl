@@ -136,14 +136,23 @@ proc scan_loads {net} {
   return $loads
 }
 
+# A held cell or net, such as a port buffer or a net of the scan_en tree,
+# takes the ECO's pins all the same, and stays held against repair.
 proc attach {iterm net} {
   set held [[$iterm getInst] isDoNotTouch]
   [$iterm getInst] setDoNotTouch 0
-  if {[$iterm getNet] ne "NULL"} {
-    lappend ::touched_nets [$iterm getNet]
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    lappend ::touched_nets $old
+    set old_held [$old isDoNotTouch]
+    $old setDoNotTouch 0
     $iterm disconnect
+    $old setDoNotTouch $old_held
   }
+  set net_held [$net isDoNotTouch]
+  $net setDoNotTouch 0
   $iterm connect $net
+  $net setDoNotTouch $net_held
   [$iterm getInst] setDoNotTouch $held
   lappend ::touched_nets $net
 }
