@@ -70,7 +70,8 @@ They are named by corner because integration reads one file a corner.
 Each SDC is the level's own constraints file read with IWA_MODE set to the
 mode, on the routed database with its parasitics at the slow and fast corners,
 and written back out.
-scan_en is held at 0 in func and at 1 in shift, and the driving cells are kept.
+scan_en is held at 0 in func and timed as an input in shift, and the driving
+cells are kept.
 Each port budget is written against the register whose clock arrival is
 nearest the mean, as a reference pin, so the file needs no helper script.
 Times are in ps and loads in fF.

@@ -106,10 +106,11 @@ detailed_placement
 
 # Port budgets count from the mean clock arrival at the registers, which
 # exists only now: the constraints are read again with the tree built.
-# Scan enable is a constant in every mode that sign-off times, 0 in func and
-# 1 in shift. The flow leaves it free so that hold repair sees the shift
-# paths, and cuts the paths from the enable itself, which no mode has; timed
-# at the functional period they drew repair. The views leave this line out.
+# The flow leaves scan enable free so that hold repair sees the shift paths,
+# and cuts the paths from the enable itself, which sign-off times in shift
+# only, against the 10 ns shift clock; timed at the functional period they
+# drew repair. The enable has a planned tree of its own, and the views leave
+# this line out.
 proc read_constraints {} {
   set ::clock_tree_built 1
   source $::env(LAYOUT_SDC)

@@ -10,8 +10,10 @@ if {[llength $corner] != 1} {
 
 # write_timing_model adds the clock port's driving cell to every arc, so the
 # views are written from the constraints without driving cells
+# write_sdc continues long commands on a second line, so continued lines
+# are joined before the filters below match whole commands
 set source [open $::env(RESULTS_DIR)/$stage.sdc]
-set lines [split [read $source] "\n"]
+set lines [split [string map [list "\\\n" " "] [read $source]] "\n"]
 close $source
 set sdc [open $::env(RESULTS_DIR)/views_$stage.sdc w]
 set lines [lsearch -all -inline -not $lines "*set_driving_cell*"]

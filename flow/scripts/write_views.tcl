@@ -10,8 +10,8 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(VIEWS_SPEF)
 }
 
-# The mode's constraints as sign-off reads them: scan_en held by case
-# analysis and driving cells kept. With the tree marked as built, each port
+# The mode's constraints as sign-off reads them: scan_en held at 0 in func
+# and timed as an input in shift, and driving cells kept. With the tree marked as built, each port
 # budget is written against the register nearest the mean clock arrival, so
 # the file needs no helper script.
 set ::env(IWA_MODE) $mode
