@@ -102,8 +102,9 @@ SIGNOFF_PARTS := $(addprefix release-,$(SIGNOFF_LEVEL_RUNS)) $(if $(SIGNOFF_RECO
 	checks-base checks-eco checks-metal moved-eco views
 
 # Peak memory in GB of each part. The sign-off runs' figures are the peaks
-# of trial runs of the slice (7.0 and 8.1), the commit unit (14.3) and the
-# metal top, with room; the rest are estimates until run signoff-02.
+# of trial runs of the slice (7.0 and 8.1) and the commit unit (14.3), with
+# room. A top's run is held at 20, so that two run side by side at most: in
+# run signoff-01 two top runs beside the commit unit's overran 47 GB.
 SIGNOFF_NEED_layout-iwa_slice = 3
 SIGNOFF_NEED_layout-iwa_commit = 5
 SIGNOFF_NEED_layout-iwa = 8
@@ -112,7 +113,7 @@ SIGNOFF_NEED_layout-eco-iwa = 8
 SIGNOFF_NEED_layout-metal-iwa = 8
 SIGNOFF_NEED_iwa_slice = 9
 SIGNOFF_NEED_iwa_commit = 15
-SIGNOFF_NEED_iwa = 13
+SIGNOFF_NEED_iwa = 20
 SIGNOFF_NEED_checks-base = 8
 SIGNOFF_NEED_checks-eco = 8
 SIGNOFF_NEED_checks-metal = 8
