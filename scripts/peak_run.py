@@ -93,6 +93,13 @@ def main():
     if not command:
         parser.error("no command")
 
+    # A part stopped by hand still reports its peak so far. A shell starts
+    # background jobs with SIGINT ignored, so both signals are taken here.
+    def stop(signum, frame):
+        raise KeyboardInterrupt
+    signal.signal(signal.SIGINT, stop)
+    signal.signal(signal.SIGTERM, stop)
+
     ledger = Ledger(arguments.ledger, arguments.budget)
     waited = time.time()
     while not ledger.reserve(arguments.name, arguments.need):
@@ -102,6 +109,7 @@ def main():
     start = time.time()
     process = subprocess.Popen(command, start_new_session=True)
     peak = 0
+    stopped = False
     try:
         while process.poll() is None:
             peak = max(peak, tree_rss(process.pid))
@@ -109,12 +117,14 @@ def main():
     except KeyboardInterrupt:
         os.killpg(process.pid, signal.SIGTERM)
         process.wait()
+        stopped = True
     finally:
         ledger.release(arguments.name)
     minutes = (time.time() - start) / 60
     Path(arguments.report).write_text(
         f"{arguments.name} peak {peak / 2**30:.1f} GB, reserved {arguments.need:g} GB, "
-        f"{minutes:.0f} min, waited {waited / 60:.1f} min for memory, exit {process.returncode}\n")
+        f"{minutes:.0f} min, waited {waited / 60:.1f} min for memory, exit {process.returncode}"
+        f"{', stopped by hand' if stopped else ''}\n")
     return process.returncode
 
 
