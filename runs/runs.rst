@@ -371,3 +371,103 @@ A record of each run that decided something is named in the last column.
      - 0
      - partitions counted as macros
      - ``signoff-01.rst``, ``eco-02.rst``
+   * - spare-01
+     - iwa_slice
+     - GDS, sign-off plain, failed on the record only
+     - +81.0 in the flow, +90.1 at sign-off
+     - 0
+     - +10.9 in the flow
+     - 0
+     - 0
+     - not read
+     - ``spare-01.rst``
+   * - spare-01
+     - iwa_commit
+     - GDS, sign-off plain, failed on the record only
+     - +30.5 in the flow, +66.9 at sign-off
+     - 0
+     - +0.1 in the flow, +3.1 at sign-off
+     - 0
+     - 0
+     - not read
+     - ``spare-01.rst``
+   * - spare-01
+     - iwa
+     - GDS, not signed off
+     - +5.3 in the flow
+     - 0
+     - +8.2 in the flow
+     - 2
+     - 0
+     - partitions counted as macros
+     - ``spare-01.rst``
+   * - spare-01 (metal stage)
+     - iwa-metal
+     - GDS, sign-off plain stopped in drc, 26 checks passed
+     - +0.5 at sign-off
+     - 0
+     - +7.3 at sign-off
+     - not routed globally again
+     - 0
+     - partitions counted as macros
+     - ``spare-01.rst``
+   * - signoff-02
+     - iwa_slice
+     - GDS, SIGNOFF PASS, plain; release by hand
+     - +78.4 at sign-off
+     - 0
+     - +11.1 at sign-off
+     - 0
+     - 0
+     - 3,052
+     - ``signoff-02.rst``
+   * - signoff-02
+     - iwa_commit
+     - GDS, SIGNOFF PASS, plain
+     - +54.5 at sign-off
+     - 0
+     - +6.0 at sign-off
+     - 0
+     - 0
+     - 8,150
+     - ``signoff-02.rst``
+   * - signoff-02
+     - iwa
+     - GDS, plain run stopped unfinished
+     - +63.6 at sign-off
+     - 0
+     - +4.8 at sign-off
+     - 2
+     - 0
+     - partitions counted as macros
+     - ``signoff-02.rst``
+   * - signoff-02
+     - iwa_slice-eco
+     - GDS, SIGNOFF PASS, plain
+     - +78.1 at sign-off
+     - 0
+     - +11.1 at sign-off
+     - not routed globally again
+     - 0
+     - 3,057
+     - ``signoff-02.rst``
+   * - signoff-02
+     - iwa-eco
+     - GDS, not signed off
+     - not read
+     - not read
+     - not read
+     - not routed globally again
+     - 0
+     - partitions counted as macros
+     - ``signoff-02.rst``
+   * - signoff-02
+     - iwa-metal
+     - GDS, plain run stopped unfinished, frozen passed
+     - +63.5 at sign-off
+     - 0
+     - +5.4 at sign-off
+     - not routed globally again
+     - 0
+     - partitions counted as macros
+     - ``signoff-02.rst``

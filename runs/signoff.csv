@@ -34,45 +34,45 @@ iwa-eco,wire_length_um,542191
 iwa_commit,bench_workload_end_ns,2280.3
 iwa_commit,bench_workload_start_ns,7.2
 iwa_commit,bench_write_interval_cycles,2
-iwa_commit,cell_area_um2,8113.71
+iwa_commit,cell_area_um2,8149.53
 iwa_commit,core_area_um2,26435.8
 iwa_commit,die_area_um2,26718.5
 iwa_commit,excepted_endpoints,0
 iwa_commit,exceptions,1
-iwa_commit,hold_slack_ns,0.00384
+iwa_commit,hold_slack_ns,0.00595
 iwa_commit,period_ns,1.111
-iwa_commit,power_mw,165.488
-iwa_commit,setup_slack_ns,0.042449
+iwa_commit,power_mw,165.979
+iwa_commit,setup_slack_ns,0.054453
 iwa_commit,synth_cells,32887
-iwa_commit,timed_endpoints,59572
-iwa_commit,wire_length_um,600839
+iwa_commit,timed_endpoints,73544
+iwa_commit,wire_length_um,595492
 iwa_slice,bench_workload_end_ns,3054.7
 iwa_slice,bench_workload_start_ns,1057.1
 iwa_slice,bench_write_interval_cycles,2
-iwa_slice,cell_area_um2,3000.04
+iwa_slice,cell_area_um2,3052.1
 iwa_slice,core_area_um2,12738
 iwa_slice,die_area_um2,12874.3
 iwa_slice,excepted_endpoints,0
 iwa_slice,exceptions,1
-iwa_slice,hold_slack_ns,0.010381
+iwa_slice,hold_slack_ns,0.011146
 iwa_slice,period_ns,1.111
-iwa_slice,power_mw,24.0819
-iwa_slice,setup_slack_ns,0.067534
+iwa_slice,power_mw,24.1332
+iwa_slice,setup_slack_ns,0.078373
 iwa_slice,synth_cells,16277
-iwa_slice,timed_endpoints,18390
-iwa_slice,wire_length_um,125096
+iwa_slice,timed_endpoints,22941
+iwa_slice,wire_length_um,127507
 iwa_slice-eco,bench_workload_end_ns,3054.7
 iwa_slice-eco,bench_workload_start_ns,1057.1
 iwa_slice-eco,bench_write_interval_cycles,2
-iwa_slice-eco,cell_area_um2,3005
+iwa_slice-eco,cell_area_um2,3057.06
 iwa_slice-eco,core_area_um2,12738
 iwa_slice-eco,die_area_um2,12874.3
 iwa_slice-eco,excepted_endpoints,0
 iwa_slice-eco,exceptions,1
-iwa_slice-eco,hold_slack_ns,0.01038
+iwa_slice-eco,hold_slack_ns,0.01108
 iwa_slice-eco,period_ns,1.111
-iwa_slice-eco,power_mw,24.0993
-iwa_slice-eco,setup_slack_ns,0.06752
+iwa_slice-eco,power_mw,24.1518
+iwa_slice-eco,setup_slack_ns,0.078051
 iwa_slice-eco,synth_cells,15535
-iwa_slice-eco,timed_endpoints,18426
-iwa_slice-eco,wire_length_um,125427
+iwa_slice-eco,timed_endpoints,22986
+iwa_slice-eco,wire_length_um,127913
