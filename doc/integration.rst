@@ -12,20 +12,28 @@ floorplan and budgets in Design plan.
 The block keeps one write per ingress port every two cycles while the hub's
 neighbours meet the bounds of Interface, section Full-rate condition.
 
-The figures in these notes come from run signoff-01, the release run
-that rebuilt both revisions from a clean checkout of commit ``df7a751``
-and judged every level, unless a row names another run.
+The figures in these notes come from run signoff-01, the release run of
+release 1.0 that rebuilt the base and ECO revisions from a clean checkout of
+commit ``df7a751`` and judged every level, unless a row names another run.
 Every level of both revisions passed its plain and its release sign-off
-run there, and the project's own checks passed on both, so the block is
+run there, and the project's own checks passed on both, so release 1.0 is
 signed off in both revisions.
+Release 1.1 adds spare cells to every level, a timed ``scan_en`` tree and
+the metal revision.
+Its layouts differ from release 1.0's, its figures so far come from the
+plain runs of run signoff-02, and it is not signed off until its release
+runs pass.
 
 Revisions
 ---------
 
-The block is handed off in two revisions.
+The block is handed off in three revisions.
 The base revision is built from the frozen RTL.
 The ECO revision adds two functional ECOs to it, kept as patches of the
 frozen sources and specified in Interface, section ECO revision.
+The metal revision changes the ECO revision's top in the metal layers only,
+on spare cells that every level carries in its base layers, and is
+specified in Interface, section Metal revision.
 
 .. list-table::
    :header-rows: 1
@@ -53,16 +61,21 @@ With all four bits at 0 the ECO revision decides as the base revision does,
 apart from the set allocation rule.
 In the base revision 0x804 is not in the map, and an access to it ends with
 PSLVERR.
-The ID register reads 0x1A4A0100 in both revisions, and software can tell
-them apart by that PSLVERR.
-The commit unit is the same in both revisions.
+The ID register reads 0x1A4A0100 in the base and ECO revisions, and
+software can tell them apart by that PSLVERR.
+In the metal revision ID reads 0x1A4A0101, and STATUS bit 1 (error_seen)
+shows that an error counter has counted since the core reset.
+The commit unit is the same in every revision, and the metal revision's
+slice is the ECO revision's.
 
-The two revisions have the same outline, signal pins and supply pins.
+The three revisions have the same outline, signal pins and supply pins;
+the metal revision's frozen check holds the ECO top's ports, pins, pin
+order and outline.
 Their abstracts agree shape for shape in everything but the obstructions,
-and the pin table below holds for both.
+and the pin table below holds for all three.
 The hub selects a revision by integrating that revision's views, from
-``REVISION/iwa`` of the hand-off (``base`` or ``eco``).
-Its floorplan and its connections to the block stay the same for either.
+``REVISION/iwa`` of the hand-off (``base``, ``eco`` or ``metal``).
+Its floorplan and its connections to the block stay the same for each.
 
 .. list-table::
    :header-rows: 1
@@ -70,15 +83,27 @@ Its floorplan and its connections to the block stay the same for either.
    * - Level
      - Base revision
      - ECO revision
+     - Metal revision
    * - ``iwa_slice``
-     - SIGNOFF PASS, plain and release
-     - SIGNOFF PASS, plain and release
+     - release 1.0: SIGNOFF PASS, plain and release; release 1.1: SIGNOFF
+       PASS, plain and release
+     - release 1.0: SIGNOFF PASS, plain and release; release 1.1: SIGNOFF
+       PASS, plain
+     - the ECO slice
    * - ``iwa_commit``
-     - SIGNOFF PASS, plain and release
+     - release 1.0: SIGNOFF PASS, plain and release; release 1.1: SIGNOFF
+       PASS, plain
+     - the base layout
      - the base layout
    * - ``iwa``
-     - SIGNOFF PASS, plain and release
-     - SIGNOFF PASS, plain and release
+     - release 1.0: SIGNOFF PASS, plain and release; release 1.1: plain run
+       unfinished
+     - release 1.0: SIGNOFF PASS, plain and release; release 1.1: not run
+     - release 1.1: plain run unfinished (frozen, equiv, rtl and slack
+       passed)
+
+Release 1.1's verdicts are those of run signoff-02; the base slice's
+release run was made there by hand beside the make target.
 
 Placement
 ---------
@@ -452,6 +477,11 @@ The top has 16 scan chains, with the ports ``scan_in[15:0]``,
      - ``apb_clk``
 
 No chain mixes the two clocks, so chain 15 shifts on ``apb_clk``.
+The spare flops of every level (Design plan, section Spare cells) are on no
+chain.
+In the metal revision one of them holds STATUS.error_seen, so that register
+and the gates in front of it are not covered by scan; its clock pin was on
+the tree from the start, as a leaf sink of the main clock net.
 ASAP7's scan flop has only an inverted output, so a chain can invert, and
 the test program must take each chain's inversion from the stitched
 netlist.

@@ -1156,9 +1156,8 @@ One gate level taken from a cluster at the limit therefore fits inside the
 A tighter radius would multiply the clusters, since they grow with the area
 that they cover.
 
-The counts below are those of the trial layout that first placed the
-spares, at the committed mix.
-The routed figures of the release run stand in the README.
+The counts below are those of the placement reports of run signoff-02.
+The routed figures stand in the README.
 
 .. list-table::
    :header-rows: 1
@@ -1180,9 +1179,9 @@ The routed figures of the release run stand in the README.
      - 23.6 um
    * - iwa (top)
      - 4,353
-     - 45
-     - 900
-     - 19.7 um
+     - 44
+     - 880
+     - 21.8 um
 
 Repair, resizing, the scan stitcher and the ECO stage leave the spares in
 place and unconnected, and the ECO revision's frozen check holds their
@@ -1272,8 +1271,9 @@ Detailed placement then legalizes its cells.
      - BUFx12f_ASAP7_75t_R
      - the port's own buffer
 
-Each buffer stands on the load nearest the centroid of what it drives, so
-that none lands on a macro or a partition.
+Each leaf and mid buffer stands on the load nearest the centroid of what it
+drives, and each repeater on the load nearest its point on the way, so that
+none lands on a macro or a partition.
 RVT cells meet the 10 ns shift clock with room and keep the tree out of the
 SLVT share.
 
