@@ -117,6 +117,45 @@ through the base top and 35,527 through the metal top), the SLVT share
 every level of the three revisions and the floorplan check at every base
 level; all passed.
 
+Figures that moved against signoff-01
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-01
+     - signoff-02
+   * - slice setup, SS
+     - +67.5 ps
+     - +78.4 ps
+   * - commit unit setup, SS / hold, FF
+     - +42.4 / +3.8 ps
+     - +54.5 / +6.0 ps
+   * - commit unit IR drop
+     - 0.60%
+     - 0.49%
+   * - top hold, FF
+     - +8.6 ps
+     - +4.8 ps
+   * - top setup, SS
+     - +44.1 ps
+     - +63.6 ps
+   * - top global-route overflow
+     - 1 edge
+     - 2 edges
+
+Every level was placed anew around its spare clusters and the ``scan_en``
+tree, so each worst path now lies elsewhere or on a shorter route; no
+single cause was traced for the setup gains, which the record check reads
+as more than 2% and which ``--record`` renewed.
+The top's hold at FF is set by the APB input path from ``apb_pwdata[15]``
+to the scratch register, which keeps +4.8 ps against 8 ps of uncertainty
+after the tree's rebuild.
+The top's worst setup path is still the functional-mode scan feed from
+``scan_in[8]`` into the commit unit.
+Slice power (24.1 mW) and IR drop (0.13%) did not move.
+
 Memory and time
 ---------------
 
