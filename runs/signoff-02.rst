@@ -150,8 +150,8 @@ tree, so each worst path now lies elsewhere or on a shorter route; no
 single cause was traced for the setup gains, which the record check reads
 as more than 2% and which ``--record`` renewed.
 The top's hold at FF is set by the APB input path from ``apb_pwdata[15]``
-to the scratch register, which keeps +4.8 ps against 8 ps of uncertainty
-after the tree's rebuild.
+to the scratch register, which keeps +4.8 ps with the 8 ps of hold
+uncertainty counted; its cause was not traced.
 The top's worst setup path is still the functional-mode scan feed from
 ``scan_in[8]`` into the commit unit.
 Slice power (24.1 mW) and IR drop (0.13%) did not move.
