@@ -89,22 +89,28 @@ ci-floorplan: check-floorplan-iwa_slice
 # every part passed.
 #
 # Every level is signed off with the release bars, which include every check
-# of a plain run and compare the main figures with runs/signoff.csv. With
-# SIGNOFF_RECORD=1 a plain run of each level first renews that file, and the
-# level's release run waits for it.
+# of a plain run and compare the main figures with runs/signoff.csv. Where a
+# level's figures are to be renewed, SIGNOFF_RECORD names its runs (such as
+# base-iwa eco-iwa, or 1 for all): a run of only the checks that give the
+# main figures then renews its rows, and the level's release run waits for
+# it. The file is committed after the run.
 SIGNOFF_RUNS := $(PROJECT_DIR)/build/signoff-runs
 SIGNOFF_JOBS ?= 8
 SIGNOFF_CORES ?= 4
+SIGNOFF_CORES_iwa ?= 5
 SIGNOFF_MEMORY_GB ?= 44
 SIGNOFF_RECORD ?=
 SIGNOFF_LEVEL_RUNS := base-iwa_slice base-iwa_commit base-iwa eco-iwa_slice eco-iwa metal-iwa
-SIGNOFF_PARTS := $(addprefix release-,$(SIGNOFF_LEVEL_RUNS)) $(if $(SIGNOFF_RECORD),$(addprefix plain-,$(SIGNOFF_LEVEL_RUNS))) \
+SIGNOFF_RECORDED := $(if $(filter 1,$(SIGNOFF_RECORD)),$(SIGNOFF_LEVEL_RUNS),$(filter $(SIGNOFF_LEVEL_RUNS),$(SIGNOFF_RECORD)))
+SIGNOFF_RECORD_CHECKS := bench,size,placement,slack,constrained,exceptions,power,routing
+SIGNOFF_PARTS := $(addprefix release-,$(SIGNOFF_LEVEL_RUNS)) $(addprefix record-,$(SIGNOFF_RECORDED)) \
 	checks-base checks-eco checks-metal moved-eco views
 
 # Peak memory in GB of each part. The sign-off runs' figures are the peaks
 # of trial runs of the slice (7.0 and 8.1) and the commit unit (14.3), with
-# room. A top's run is held at 20, so that two run side by side at most: in
-# run signoff-01 two top runs beside the commit unit's overran 47 GB.
+# room. A top's run stood at 9.3 GB after 89 minutes in run signoff-02, and
+# in run signoff-01 three top runs beside the commit unit's overran 47 GB,
+# so three tops stand side by side only once the partitions are done.
 SIGNOFF_NEED_layout-iwa_slice = 3
 SIGNOFF_NEED_layout-iwa_commit = 5
 SIGNOFF_NEED_layout-iwa = 8
@@ -113,13 +119,14 @@ SIGNOFF_NEED_layout-eco-iwa = 8
 SIGNOFF_NEED_layout-metal-iwa = 8
 SIGNOFF_NEED_iwa_slice = 9
 SIGNOFF_NEED_iwa_commit = 15
-SIGNOFF_NEED_iwa = 20
+SIGNOFF_NEED_iwa = 14
+SIGNOFF_NEED_record-iwa = 12
 SIGNOFF_NEED_checks-base = 8
 SIGNOFF_NEED_checks-eco = 8
 SIGNOFF_NEED_checks-metal = 8
 SIGNOFF_NEED_moved-eco = 2
 SIGNOFF_NEED_views = 6
-signoff_need = $(or $(SIGNOFF_NEED_$(1)),$(SIGNOFF_NEED_$(lastword $(subst -, ,$(1)))))
+signoff_need = $(or $(SIGNOFF_NEED_$(1)),$(SIGNOFF_NEED_$(firstword $(subst -, ,$(1)))-$(lastword $(subst -, ,$(1)))),$(SIGNOFF_NEED_$(lastword $(subst -, ,$(1)))))
 
 signoff:
 	@rm -rf $(SIGNOFF_RUNS)
@@ -161,12 +168,12 @@ $(SIGNOFF_RUNS)/layout-eco-iwa: $(SIGNOFF_RUNS)/layout-iwa $(SIGNOFF_RUNS)/layou
 $(SIGNOFF_RUNS)/layout-metal-iwa: $(SIGNOFF_RUNS)/layout-eco-iwa
 	$(call signoff_part,layout-metal-iwa,$(MAKE) --no-print-directory -j1 metal-sources metal-iwa,1)
 
-# Sign-off runs. The top's check of its levels reads the partitions' runs in
-# the default folders, which hold the plain runs where there are any and the
-# release runs otherwise.
+# Sign-off runs. The release runs stand in the default folders, where the
+# top's check of its levels reads the partitions' runs; record runs have
+# folders of their own.
 signoff_config = signoff/$(lastword $(subst -, ,$(1))).toml $(if $(filter-out base,$(firstword $(subst -, ,$(1)))),-D revision=$(firstword $(subst -, ,$(1))))
+signoff_cores = $(or $(SIGNOFF_CORES_$(lastword $(subst -, ,$(1)))),$(SIGNOFF_CORES))
 signoff_name = $(lastword $(subst -, ,$(1)))$(if $(filter-out base,$(firstword $(subst -, ,$(1)))),-$(firstword $(subst -, ,$(1))))
-signoff_ready = $(SIGNOFF_RUNS)/$(if $(SIGNOFF_RECORD),plain,release)-$(1)
 signoff_layout_base-iwa_slice = layout-iwa_slice
 signoff_layout_base-iwa_commit = layout-iwa_commit
 signoff_layout_base-iwa = layout-iwa
@@ -178,26 +185,26 @@ signoff_levels_eco-iwa = eco-iwa_slice base-iwa_commit
 signoff_levels_metal-iwa = eco-iwa_slice base-iwa_commit
 
 define signoff_run_rules
-$(SIGNOFF_RUNS)/plain-$(1): $(SIGNOFF_RUNS)/$(signoff_layout_$(1)) $(foreach level,$(signoff_levels_$(1)),$(SIGNOFF_RUNS)/plain-$(level))
-	$$(call signoff_part,plain-$(1),$(SIGNOFF) run $(call signoff_config,$(1)) -j $(SIGNOFF_CORES) --record,1)
+$(SIGNOFF_RUNS)/record-$(1): $(SIGNOFF_RUNS)/$(signoff_layout_$(1))
+	$$(call signoff_part,record-$(1),$(SIGNOFF) run $(call signoff_config,$(1)) -j $(call signoff_cores,$(1)) \
+		--only $(SIGNOFF_RECORD_CHECKS) --record --out build/signoff-record/$(call signoff_name,$(1)),1)
 
-$(SIGNOFF_RUNS)/release-$(1): $(SIGNOFF_RUNS)/$(signoff_layout_$(1)) $(if $(SIGNOFF_RECORD),$(SIGNOFF_RUNS)/plain-$(1)) \
-		$(foreach level,$(signoff_levels_$(1)),$(call signoff_ready,$(level)))
-	$$(call signoff_part,release-$(1),$(SIGNOFF) run $(call signoff_config,$(1)) -j $(SIGNOFF_CORES) --release \
-		$(if $(SIGNOFF_RECORD),--out build/signoff-release/$(call signoff_name,$(1))))
+$(SIGNOFF_RUNS)/release-$(1): $(SIGNOFF_RUNS)/$(signoff_layout_$(1)) $(if $(filter $(1),$(SIGNOFF_RECORDED)),$(SIGNOFF_RUNS)/record-$(1)) \
+		$(foreach level,$(signoff_levels_$(1)),$(SIGNOFF_RUNS)/release-$(level))
+	$$(call signoff_part,release-$(1),$(SIGNOFF) run $(call signoff_config,$(1)) -j $(call signoff_cores,$(1)) --release,1)
 endef
 $(foreach run,$(SIGNOFF_LEVEL_RUNS),$(eval $(call signoff_run_rules,$(run))))
 
 # the project's own checks of each revision, the ECOs' moved shares and the
 # hand-off views
-$(SIGNOFF_RUNS)/checks-base: $(call signoff_ready,base-iwa)
+$(SIGNOFF_RUNS)/checks-base: $(SIGNOFF_RUNS)/release-base-iwa
 	$(call signoff_part,checks-base,$(MAKE) --no-print-directory -j1 -k checks check-spares \
 		SLVT_NETLISTS="$(foreach level,$(LEVELS),$(FLOW_BUILD)/$(level)/final.v)")
 
-$(SIGNOFF_RUNS)/checks-eco: $(call signoff_ready,eco-iwa)
+$(SIGNOFF_RUNS)/checks-eco: $(SIGNOFF_RUNS)/release-eco-iwa
 	$(call signoff_part,checks-eco,$(MAKE) --no-print-directory -j1 -k checks-eco)
 
-$(SIGNOFF_RUNS)/checks-metal: $(call signoff_ready,metal-iwa)
+$(SIGNOFF_RUNS)/checks-metal: $(SIGNOFF_RUNS)/release-metal-iwa
 	$(call signoff_part,checks-metal,$(MAKE) --no-print-directory -j1 -k checks-metal)
 
 $(SIGNOFF_RUNS)/moved-eco: $(SIGNOFF_RUNS)/layout-eco-iwa
