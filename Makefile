@@ -120,7 +120,7 @@ SIGNOFF_NEED_layout-metal-iwa = 8
 SIGNOFF_NEED_iwa_slice = 9
 SIGNOFF_NEED_iwa_commit = 15
 SIGNOFF_NEED_iwa = 14
-SIGNOFF_NEED_record-iwa = 12
+SIGNOFF_NEED_record-iwa = 9
 SIGNOFF_NEED_checks-base = 8
 SIGNOFF_NEED_checks-eco = 8
 SIGNOFF_NEED_checks-metal = 8
@@ -185,9 +185,10 @@ signoff_levels_eco-iwa = eco-iwa_slice base-iwa_commit
 signoff_levels_metal-iwa = eco-iwa_slice base-iwa_commit
 
 define signoff_run_rules
+# the checks' list is expanded inside the part, where its commas are text
 $(SIGNOFF_RUNS)/record-$(1): $(SIGNOFF_RUNS)/$(signoff_layout_$(1))
 	$$(call signoff_part,record-$(1),$(SIGNOFF) run $(call signoff_config,$(1)) -j $(call signoff_cores,$(1)) \
-		--only $(SIGNOFF_RECORD_CHECKS) --record --out build/signoff-record/$(call signoff_name,$(1)),1)
+		--only $$(SIGNOFF_RECORD_CHECKS) --record --out build/signoff-record/$(call signoff_name,$(1)),1)
 
 $(SIGNOFF_RUNS)/release-$(1): $(SIGNOFF_RUNS)/$(signoff_layout_$(1)) $(if $(filter $(1),$(SIGNOFF_RECORDED)),$(SIGNOFF_RUNS)/record-$(1)) \
 		$(foreach level,$(signoff_levels_$(1)),$(SIGNOFF_RUNS)/release-$(level))
