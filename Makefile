@@ -185,8 +185,11 @@ signoff_levels_eco-iwa = eco-iwa_slice base-iwa_commit
 signoff_levels_metal-iwa = eco-iwa_slice base-iwa_commit
 
 define signoff_run_rules
-# the checks' list is expanded inside the part, where its commas are text
-$(SIGNOFF_RUNS)/record-$(1): $(SIGNOFF_RUNS)/$(signoff_layout_$(1))
+# A top's power counts each partition's power from that partition's run, so
+# a top's record run waits for them. The checks' list is expanded inside the
+# part, where its commas are text.
+$(SIGNOFF_RUNS)/record-$(1): $(SIGNOFF_RUNS)/$(signoff_layout_$(1)) \
+		$(foreach level,$(signoff_levels_$(1)),$(SIGNOFF_RUNS)/release-$(level))
 	$$(call signoff_part,record-$(1),$(SIGNOFF) run $(call signoff_config,$(1)) -j $(call signoff_cores,$(1)) \
 		--only $$(SIGNOFF_RECORD_CHECKS) --record --out build/signoff-record/$(call signoff_name,$(1)),1)
 
