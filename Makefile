@@ -106,11 +106,10 @@ SIGNOFF_RECORD_CHECKS := bench,size,placement,slack,constrained,exceptions,power
 SIGNOFF_PARTS := $(addprefix release-,$(SIGNOFF_LEVEL_RUNS)) $(addprefix record-,$(SIGNOFF_RECORDED)) \
 	checks-base checks-eco checks-metal moved-eco views
 
-# Peak memory in GB of each part. The sign-off runs' figures are the peaks
-# of trial runs of the slice (7.0 and 8.1) and the commit unit (14.3), with
-# room. A top's run stood at 9.3 GB after 89 minutes in run signoff-02, and
-# in run signoff-01 three top runs beside the commit unit's overran 47 GB,
-# so three tops stand side by side only once the partitions are done.
+# Peak memory in GB of each part, from run signoff-03: slice 7.4 and 8.2,
+# commit unit 14.5, a top's record run 9.5 and a top's release run 17.3 to
+# 17.7. Three top runs side by side paged out about 1 GB there, so two stand
+# side by side at most.
 SIGNOFF_NEED_layout-iwa_slice = 3
 SIGNOFF_NEED_layout-iwa_commit = 5
 SIGNOFF_NEED_layout-iwa = 8
@@ -119,8 +118,8 @@ SIGNOFF_NEED_layout-eco-iwa = 8
 SIGNOFF_NEED_layout-metal-iwa = 8
 SIGNOFF_NEED_iwa_slice = 9
 SIGNOFF_NEED_iwa_commit = 15
-SIGNOFF_NEED_iwa = 14
-SIGNOFF_NEED_record-iwa = 9
+SIGNOFF_NEED_iwa = 18
+SIGNOFF_NEED_record-iwa = 10
 SIGNOFF_NEED_checks-base = 8
 SIGNOFF_NEED_checks-eco = 8
 SIGNOFF_NEED_checks-metal = 8
