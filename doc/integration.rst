@@ -12,17 +12,14 @@ floorplan and budgets in Design plan.
 The block keeps one write per ingress port every two cycles while the hub's
 neighbours meet the bounds of Interface, section Full-rate condition.
 
-The figures in these notes come from run signoff-01, the release run of
-release 1.0 that rebuilt the base and ECO revisions from a clean checkout of
-commit ``df7a751`` and judged every level, unless a row names another run.
-Every level of both revisions passed its plain and its release sign-off
-run there, and the project's own checks passed on both, so release 1.0 is
-signed off in both revisions.
+The figures in these notes come from run signoff-03, the release run of
+release 1.1 (commit ``5a4e861``) that rebuilt the base, ECO and metal
+revisions from a clean clone and judged every level with ``--release``,
+unless a row names another run.
+Every level of the three revisions passed there, and the project's own
+checks passed on each, so release 1.1 is signed off in all three.
 Release 1.1 adds spare cells to every level, a timed ``scan_en`` tree and
-the metal revision.
-Its layouts differ from release 1.0's, its figures so far come from the
-plain runs of run signoff-02, and it is not signed off until its release
-runs pass.
+the metal revision to release 1.0 (commit ``df7a751``, run signoff-01).
 
 Revisions
 ---------
@@ -85,25 +82,19 @@ Its floorplan and its connections to the block stay the same for each.
      - ECO revision
      - Metal revision
    * - ``iwa_slice``
-     - release 1.0: SIGNOFF PASS, plain and release; release 1.1: SIGNOFF
-       PASS, plain and release
-     - release 1.0: SIGNOFF PASS, plain and release; release 1.1: SIGNOFF
-       PASS, plain
+     - SIGNOFF PASS
+     - SIGNOFF PASS
      - the ECO slice
    * - ``iwa_commit``
-     - release 1.0: SIGNOFF PASS, plain and release; release 1.1: SIGNOFF
-       PASS, plain
+     - SIGNOFF PASS
      - the base layout
      - the base layout
    * - ``iwa``
-     - release 1.0: SIGNOFF PASS, plain and release; release 1.1: plain run
-       unfinished
-     - release 1.0: SIGNOFF PASS, plain and release; release 1.1: not run
-     - release 1.1: plain run unfinished (frozen, equiv, rtl and slack
-       passed)
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF PASS
 
-Release 1.1's verdicts are those of run signoff-02; the base slice's
-release run was made there by hand beside the make target.
+The verdicts are release 1.1's, each from a run with ``--release``.
 
 Placement
 ---------
@@ -306,15 +297,15 @@ that insertion from the pin.
      - Run
    * - insertion from the ``clk`` pin
      - 600 ps
-     - 408.4 to 471.6 ps, both revisions
+     - 369.5 to 425.7 ps, three revisions
      - ``make check-clock-tree``
    * - skew over all registers and macro clock pins
      - 100 ps
-     - 63.1 ps, both revisions
+     - 56.2 ps, three revisions
      - ``make check-clock-tree``
    * - insertion from the ``apb_clk`` pin
      - none
-     - 50.8 to 53.3 ps (ECO revision 51.6 to 54.8 ps)
+     - 50.9 to 52.7 ps (ECO and metal revisions 50.8 to 54.6 ps)
      - ``make check-clock-tree``
 
 Port timing
@@ -377,33 +368,45 @@ and the constraints bound that path at 1 ns with no hold check.
      - Shift mode
      - Run
    * - setup at SS, top timed with the partitions' views
-     - +44.1 ps
-     - +175.8 ps
+     - +63.6 ps
+     - +191.1 ps
      - sign-off
    * - hold at FF, top timed with the partitions' views
-     - +8.6 ps
-     - +8.6 ps
+     - +4.8 ps
+     - +4.8 ps
      - sign-off
    * - setup at SS, flat over all levels
-     - +36.5 ps
-     - +175.4 ps
+     - +69.1 ps
+     - +190.6 ps
      - ``make check-flat-timing``
    * - hold at FF, flat over all levels
-     - +3.9 ps
-     - +3.9 ps
+     - +4.7 ps
+     - +4.7 ps
      - ``make check-flat-timing``
    * - setup at SS, ECO revision, top timed with the partitions' views
-     - +45.1 ps
-     - +175.7 ps
+     - +63.6 ps
+     - +191.5 ps
      - sign-off
    * - hold at FF, ECO revision, top timed with the partitions' views
-     - +7.7 ps
-     - +7.7 ps
+     - +5.1 ps
+     - +5.1 ps
      - sign-off
    * - setup at SS, ECO revision, flat over all levels
-     - +34.1 ps
-     - +175.2 ps
+     - +65.8 ps
+     - +191.1 ps
      - ``make checks-eco``
+   * - setup at SS, metal revision, top timed with the partitions' views
+     - +63.5 ps
+     - +109.1 ps
+     - sign-off
+   * - hold at FF, metal revision, top timed with the partitions' views
+     - +5.4 ps
+     - +5.4 ps
+     - sign-off
+   * - setup at SS, metal revision, flat over all levels
+     - +65.8 ps
+     - +108.6 ps
+     - ``make checks-metal``
 
 Resets
 ------
@@ -525,11 +528,11 @@ must come at least one shift period after the last shift edge.
      - Value
      - Run
    * - setup at SS, top with the partitions' views
-     - +4.573 ns
-     - sign-off of a trial layout at commit 8714ad6
+     - +4.573 ns (ECO and metal revisions +4.572 ns)
+     - sign-off
    * - hold at FF, top with the partitions' views
-     - +161.3 ps
-     - sign-off of a trial layout at commit 8714ad6
+     - +161.3 ps (ECO and metal revisions +160.9 ps)
+     - sign-off
 
 .. list-table::
    :header-rows: 1
@@ -540,9 +543,9 @@ must come at least one shift period after the last shift edge.
    * - scan flops on the 16 chains, base revision
      - 35,479
      - ``make check-scan``
-   * - scan flops on the 16 chains, ECO revision
+   * - scan flops on the 16 chains, ECO and metal revisions
      - 35,527
-     - ``make checks-eco``
+     - ``make checks-eco``, ``make checks-metal``
    * - longest chain
      - 3,386 flops (chains 8 to 10, through the commit unit), 33.9 us a
        load at 100 MHz
@@ -604,7 +607,7 @@ is 1.0%.
      - sign-off
    * - ``iwa_commit``
      - 1.0%
-     - 0.60%
+     - 0.49% on VDD, 0.43% on VSS
      - sign-off
    * - ``iwa``, the top's grid
      - 2.0%
@@ -612,16 +615,16 @@ is 1.0%.
      - sign-off
    * - sum over the levels
      - 3.0%
-     - 2.45% on VSS, 2.42% on VDD
+     - 2.29% on VSS, 2.31% on VDD
      - ``make check-ir-sum``
-   * - ``iwa``, ECO revision
+   * - ``iwa``, ECO and metal revisions
      - 2.0%
-     - 1.86% on VSS, 1.82% on VDD
+     - 1.86% on VSS, 1.83% on VDD
      - sign-off
-   * - sum over the levels, ECO revision
+   * - sum over the levels, ECO and metal revisions
      - 3.0%
-     - 2.45% on VSS, 2.42% on VDD
-     - ``make checks-eco``
+     - 2.29% on VSS, 2.32% on VDD
+     - ``make checks-eco``, ``make checks-metal``
 
 .. list-table::
    :header-rows: 1
@@ -633,13 +636,16 @@ is 1.0%.
      - 24.1 mW
      - sign-off, the top's workload
    * - ``iwa_commit``
-     - 165.5 mW
+     - 166.0 mW
      - sign-off, the commit unit's own workload run
    * - the block with its partitions, base revision
-     - 281.8 mW
+     - 282.4 mW
      - sign-off
    * - the block with its partitions, ECO revision
-     - 281.9 mW
+     - 282.5 mW
+     - sign-off
+   * - the block with its partitions, metal revision
+     - 282.3 mW
      - sign-off
 
 Views

@@ -471,3 +471,63 @@ A record of each run that decided something is named in the last column.
      - 0
      - partitions counted as macros
      - ``signoff-02.rst``
+   * - signoff-03
+     - iwa_slice
+     - GDS, SIGNOFF PASS, release
+     - +78.4 at sign-off
+     - 0
+     - +11.1 at sign-off
+     - 0
+     - 0
+     - 3,052
+     - ``signoff-03.rst``
+   * - signoff-03
+     - iwa_commit
+     - GDS, SIGNOFF PASS, release
+     - +54.5 at sign-off
+     - 0
+     - +6.0 at sign-off
+     - 0
+     - 0
+     - 8,150
+     - ``signoff-03.rst``
+   * - signoff-03
+     - iwa
+     - GDS, SIGNOFF PASS, release
+     - +63.6 at sign-off
+     - 0
+     - +4.8 at sign-off
+     - 2
+     - 0
+     - partitions counted as macros
+     - ``signoff-03.rst``
+   * - signoff-03
+     - iwa_slice-eco
+     - GDS, SIGNOFF PASS, release
+     - +78.1 at sign-off
+     - 0
+     - +11.1 at sign-off
+     - not routed globally again
+     - 0
+     - 3,057
+     - ``signoff-03.rst``
+   * - signoff-03
+     - iwa-eco
+     - GDS, SIGNOFF PASS, release
+     - +63.6 at sign-off
+     - 0
+     - +5.1 at sign-off
+     - not routed globally again
+     - 0
+     - partitions counted as macros
+     - ``signoff-03.rst``
+   * - signoff-03
+     - iwa-metal
+     - GDS, SIGNOFF PASS, release, frozen passed
+     - +63.5 at sign-off
+     - 0
+     - +5.4 at sign-off
+     - not routed globally again
+     - 0
+     - partitions counted as macros
+     - ``signoff-03.rst``
