@@ -97,6 +97,29 @@ review-faults: $(BENCH_DIR)/files.f
 	  else echo "$$name: caught"; grep -m 3 '^BENCH FAIL' $$dir/sim.log | cut -c 1-200 | sed 's/^/  /'; fi; \
 	done; exit $$failed
 
+# The mutant_cases run must fail a check on each planted fault of
+# tests/cases/mutant_*.patch, each in a patched copy of the RTL.
+MUTANT_FAULTS := $(sort $(wildcard tests/cases/mutant_*.patch))
+
+.PHONY: mutant-faults
+mutant-faults: $(BENCH_DIR)/files.f
+	@test -n "$(MUTANT_FAULTS)" || { echo "no mutant faults in tests/cases"; exit 1; }
+	@failed=0; for fault in $(MUTANT_FAULTS); do \
+	  name=$$(basename $$fault .patch); dir=$(BENCH_DIR)/faults/$$name; \
+	  rm -rf $$dir; mkdir -p $$dir; cp -r rtl $$dir/; \
+	  if ! patch -s -p1 -d $$dir < $$fault; then echo "$$name: the patch did not apply"; failed=1; continue; fi; \
+	  sed "s#^rtl/#$$dir/rtl/#" $(BENCH_DIR)/files.f > $$dir/files.f; \
+	  poppy sim -f $$dir/files.f --top iwa_tb --timescale 1ns/1ps --threads 1 --build-threads $(BENCH_JOBS) \
+	    --cache $$dir/poppy +test=mutant_cases +seed=$(SEED) +period_ns=$(PERIOD_NS) > $$dir/sim.log 2>&1; \
+	  if grep -q '^BENCH PASS' $$dir/sim.log; then \
+	    echo "$$name: the mutant_cases run passed"; failed=1; \
+	  elif ! grep -q 'test mutant_cases' $$dir/sim.log; then \
+	    echo "$$name: the run did not start"; tail -5 $$dir/sim.log; failed=1; \
+	  elif ! grep -q '^BENCH FAIL' $$dir/sim.log; then \
+	    echo "$$name: the run ended without a failed check"; tail -5 $$dir/sim.log; failed=1; \
+	  else echo "$$name: caught"; grep -m 3 '^BENCH FAIL' $$dir/sim.log | cut -c 1-200 | sed 's/^/  /'; fi; \
+	done; exit $$failed
+
 # The commit unit's own testbench must fail on each planted fault of
 # tests/cases/commit_*.patch.
 COMMIT_FAULTS := $(sort $(wildcard tests/cases/commit_*.patch))
