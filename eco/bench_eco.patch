@@ -539,13 +539,12 @@
    // plusargs, clocks and run
    initial begin
      real half;
-@@ -3239,7 +3671,8 @@
-     wait (booted);
+@@ -3239,7 +3671,7 @@
      case (test_name)
        "workload", "filter_off", "core_reset", "apb_reset", "ct_pool", "sram_port", "notice_order",
--      "stale_memory", "overflow_parity", "errors_regs", "same_line", "counterexamples", "review_cases": ;
-+      "stale_memory", "overflow_parity", "errors_regs", "same_line", "counterexamples", "review_cases", "eco_cases",
-+      "late_stepping": ;
+       "stale_memory", "overflow_parity", "errors_regs", "same_line", "counterexamples", "review_cases",
+-      "mutant_cases": ;
++      "mutant_cases", "eco_cases", "late_stepping": ;
        default: begin
          fail($sformatf("unknown test %s", test_name));
          end_run();

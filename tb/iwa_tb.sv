@@ -156,6 +156,9 @@ module iwa_tb;
   int credit_lat_max = 8;
   int eg_lines [NUM_EGRESS];
   longint first_credit_edge [NUM_EGRESS];
+  int eg_taken [NUM_EGRESS] = '{default: -1};
+  logic [EG_HDR_W-1:0] eg_taken_hdr [NUM_EGRESS];
+  logic [LINE_W-1:0] eg_taken_data [NUM_EGRESS];
 
   // home agent completions
   completion_t cpl_pending [$];
@@ -717,6 +720,7 @@ module iwa_tb;
     int src;
     int entry;
     int i;
+    eg_taken[e] = -1;
     if (eg_valid[e] !== 1'b1 || !checks_on || !rst_n) return;
     h = eg_hdr[e];
     if ($isunknown(h) || $isunknown(eg_data[e])) fail($sformatf("egress %0d header or data unknown while valid", e));
@@ -742,6 +746,9 @@ module iwa_tb;
     end
     i = port_fifo[src].pop_front();
     lines_in[src]--;
+    eg_taken[e] = i;
+    eg_taken_hdr[e] = h;
+    eg_taken_data[e] = eg_data[e];
     writes[i].t_egress = now_edge;
     writes[i].coherent = coh;
     writes[i].trk = trk;
@@ -1035,6 +1042,16 @@ module iwa_tb;
     end
     serve_wait();
     watchdog();
+  end
+
+  // The receiver takes a line at the rising edge after the falling edge at
+  // which the scoreboard read it, and the pins must still hold it there.
+  always @(posedge clk) begin
+    for (int e = 0; e < NUM_EGRESS; e++) begin
+      if (eg_taken[e] >= 0 && rst_n && (eg_valid[e] !== 1'b1 || eg_hdr[e] !== eg_taken_hdr[e] || eg_data[e] !== eg_taken_data[e]))
+        fail($sformatf("egress %0d: valid, header or data changed before the transfer edge of %s (header %h, read as %h)",
+                       e, describe(eg_taken[e]), eg_hdr[e], eg_taken_hdr[e]));
+    end
   end
 
   // APB master, one access at a time from its request queue
@@ -2919,6 +2936,201 @@ module iwa_tb;
     case_notice_queue_room();
     case_lookup_wait_notice_burst();
     case_notice_starved_by_lookups();
+    test_mutant_cases();
+  endtask
+
+  // cases for mutants that the other runs let through
+  localparam int ERROR_EVENTS = 160;
+
+  // every address and attribute bit at 1 and at 0 through every line slot
+  task automatic case_slot_fields();
+    int first_write = writes.size();
+    int left = 0;
+
+    begin_scenario("slot_fields");
+    for (int pattern = 0; pattern < 4; pattern++) begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        for (int k = 0; k < LINE_SLOTS; k++) begin
+          logic [6:0] id = 7'(p * LINE_SLOTS + k);
+          logic [39:0] line;
+          case (pattern)
+            0: line = {33'h1_FFFF_FFFF, id};
+            1: line = {id, 33'h1_FFFF_FFFF};
+            2: line = {33'h0, id};
+            default: line = {id, 33'h0};
+          endcase
+          stim.push_write(p, line);
+          stim.ig_queue[p][stim.ig_queue[p].size() - 1].hdr[63:41] = {23{pattern < 2}};
+        end
+      end
+    end
+    drain();
+
+    // 32 lines in a row of one port fill each slot once
+    for (int i = first_write; i < writes.size(); i++) begin
+      if (writes[i].t_egress >= 0) left++;
+    end
+    if (left != 4 * NUM_PORTS * LINE_SLOTS)
+      fail($sformatf("%s: %0d of %0d lines left egress", scenario, left, 4 * NUM_PORTS * LINE_SLOTS));
+    info($sformatf("%s: %0d lines left, each slot of each port with all address and attribute bits at 1 and at 0",
+                   scenario, left));
+  endtask
+
+  // both ports of each pair stream, so that an egress sends a line at consecutive edges
+  task automatic case_egress_back_to_back();
+    localparam int STREAM = 24;
+    int first_write = writes.size();
+    longint base = cycle + 10;
+
+    begin_scenario("egress_back_to_back");
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int k = 0; k < STREAM; k++) stim.push_write(p, stim.fresh_line(k % NUM_SLICES), 1'b0, 0, 0, base);
+    end
+    drain();
+
+    for (int e = 0; e < NUM_EGRESS; e++) begin
+      longint edges [$];
+      int adjacent = 0;
+      for (int i = first_write; i < writes.size(); i++) begin
+        if (writes[i].port / 2 == e && writes[i].t_egress >= 0) edges.push_back(writes[i].t_egress);
+      end
+      edges.sort();
+      for (int k = 1; k < edges.size(); k++) begin
+        if (edges[k] == edges[k - 1] + 1) adjacent++;
+      end
+      info($sformatf("%s: egress %0d sent %0d lines, %0d of them one edge after the line before", scenario, e,
+                     edges.size(), adjacent));
+      if (adjacent < STREAM)
+        fail($sformatf("bench: %s: egress %0d sent only %0d lines one edge after another", scenario, e, adjacent));
+    end
+  endtask
+
+  // the set whose index bits other than bit b count n
+  function automatic int set_without_bit(int n, int b);
+    return ((n >> b) << (b + 1)) | (n & ((1 << b) - 1));
+  endfunction
+
+  // sets that differ in one index bit, in both macros of every slice
+  task automatic case_filter_set_aliases();
+    localparam int FILL = 5;
+    logic [39:0] low_lines [NUM_SLICES][8][FILL];
+    logic [39:0] high_lines [NUM_SLICES][8][FILL];
+    int low_set [NUM_SLICES][8];
+    int high_set [NUM_SLICES][8];
+    bit used [NUM_SLICES][SETS];
+
+    begin_scenario("filter_set_aliases");
+    foreach (used[s, x]) used[s][x] = !set_empty(s, x);
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      for (int b = 0; b < 8; b++) begin
+        int n = stim.rand_range(0, SETS / 2 - 1);
+        int tries = 0;
+        while (tries < SETS / 2 && (used[s][set_without_bit(n, b)] || used[s][set_without_bit(n, b) | (1 << b)])) begin
+          n = (n + 1) % (SETS / 2);
+          tries++;
+        end
+        if (tries == SETS / 2)
+          fail($sformatf("bench: %s: slice %0d has no pair of empty sets apart in bit %0d", scenario, s, b));
+        low_set[s][b] = set_without_bit(n, b);
+        high_set[s][b] = low_set[s][b] | (1 << b);
+        used[s][low_set[s][b]] = 1'b1;
+        used[s][high_set[s][b]] = 1'b1;
+      end
+    end
+
+    // ways 0 to 4 of each set, one slice after the other
+    for (int w = 0; w < FILL; w++) begin
+      for (int b = 0; b < 8; b++) begin
+        for (int s = 0; s < NUM_SLICES; s++) begin
+          low_lines[s][b][w] = stim.fresh_line(s, low_set[s][b]);
+          high_lines[s][b][w] = stim.fresh_line(s, high_set[s][b]);
+          stim.push_notice(1'b1, low_lines[s][b][w]);
+          stim.push_notice(1'b1, high_lines[s][b][w]);
+        end
+      end
+    end
+    wait_notices_taken();
+    wait_cycles(20);
+
+    // tags of way 0 and way 4, each written to the other set
+    for (int b = 0; b < 8; b++) begin
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        for (int w = 0; w < FILL; w += FILL - 1) begin
+          stim.push_write(s, line_addr(s, high_set[s][b], tag_of(low_lines[s][b][w])));
+          stim.push_write(s, line_addr(s, low_set[s][b], tag_of(high_lines[s][b][w])));
+        end
+      end
+    end
+    drain();
+
+    for (int b = 0; b < 8; b++) begin
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        for (int w = 0; w < FILL; w += FILL - 1) begin
+          logic [39:0] into_high = line_addr(s, high_set[s][b], tag_of(low_lines[s][b][w]));
+          logic [39:0] into_low = line_addr(s, low_set[s][b], tag_of(high_lines[s][b][w]));
+          expect_left(write_from(into_high, s), 1'b0, 1'b1,
+                      $sformatf("tag of set %0d way %0d written to set %0d", low_set[s][b], w, high_set[s][b]));
+          expect_left(write_from(into_low, s), 1'b0, 1'b1,
+                      $sformatf("tag of set %0d way %0d written to set %0d", high_set[s][b], w, low_set[s][b]));
+        end
+      end
+    end
+    info($sformatf("%s: in every slice, pairs of sets apart in each index bit, %0d tags of ways 0 and 4 written to the other set",
+                   scenario, 4 * 8 * NUM_SLICES));
+  endtask
+
+  // every error counter past bit 7, read exactly
+  task automatic case_error_counters();
+    int s = 1;
+    int x = stim.rand_range(0, SETS - 1);
+    completion_t c;
+
+    begin_scenario("error_counters");
+    core_reset();
+    wait_init();
+    control_write(32'h0000_000F);
+
+    // two slices in each cycle, since a slice counts a cycle once
+    c.due = 0;
+    c.rec = -1;
+    for (int k = 0; k < ERROR_EVENTS; k++) begin
+      c.trk = {2'(k % NUM_SLICES), 6'((k / NUM_SLICES) % CONFLICT_ENTRIES)};
+      cpl_pending.push_back(c);
+    end
+    for (int k = 0; k < ERROR_EVENTS; k++) stim.push_orphan(k % NUM_PORTS);
+    for (int k = 0; k < ERROR_EVENTS; k++) stim.push_notice(1'b0, stim.fresh_line(k % NUM_SLICES));
+    wait_notices_taken();
+    wait_ingress_taken();
+    drain();
+
+    // a way with bad parity, then lookups of its set alone
+    wait_cycles(INJECT_GUARD);
+    control_write(32'h0000_000F | (32'h1 << (4 + s)));
+    wait_cycles(20);
+    stim.push_notice(1'b1, stim.fresh_line(s, x));
+    wait_notices_taken();
+    wait_cycles(INJECT_GUARD + 20);
+    control_write(32'h0000_000F);
+    wait_cycles(20);
+    for (int k = 0; k < ERROR_EVENTS; k++) stim.push_write(k % NUM_PORTS, stim.fresh_line(s, x));
+    drain();
+    if (parity_low != ERROR_EVENTS || parity_high != ERROR_EVENTS)
+      fail($sformatf("bench: %s: parity errors expected from %0d to %0d, not exactly %0d", scenario, parity_low,
+                     parity_high, ERROR_EVENTS));
+    check_counters();
+
+    // the core reset clears the bad way
+    core_reset();
+    wait_init();
+    control_write(32'h0000_000F);
+  endtask
+
+  task automatic test_mutant_cases();
+    control_write(32'h0000_000F);
+    case_slot_fields();
+    case_egress_back_to_back();
+    case_filter_set_aliases();
+    case_error_counters();
   endtask
 
   // tests/cases/late_second_beat.txt
@@ -3239,7 +3451,8 @@ module iwa_tb;
     wait (booted);
     case (test_name)
       "workload", "filter_off", "core_reset", "apb_reset", "ct_pool", "sram_port", "notice_order",
-      "stale_memory", "overflow_parity", "errors_regs", "same_line", "counterexamples", "review_cases": ;
+      "stale_memory", "overflow_parity", "errors_regs", "same_line", "counterexamples", "review_cases",
+      "mutant_cases": ;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         end_run();
@@ -3331,6 +3544,14 @@ module iwa_tb;
     wait (booted);
     if (test_name == "same_line") begin
       test_same_line();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (booted);
+    if (test_name == "mutant_cases") begin
+      test_mutant_cases();
       finish_test();
     end
   end

@@ -350,9 +350,9 @@
 @@ -3672,7 +3943,7 @@
      case (test_name)
        "workload", "filter_off", "core_reset", "apb_reset", "ct_pool", "sram_port", "notice_order",
-       "stale_memory", "overflow_parity", "errors_regs", "same_line", "counterexamples", "review_cases", "eco_cases",
--      "late_stepping": ;
-+      "late_stepping", "error_seen": ;
+       "stale_memory", "overflow_parity", "errors_regs", "same_line", "counterexamples", "review_cases",
+-      "mutant_cases", "eco_cases", "late_stepping": ;
++      "mutant_cases", "eco_cases", "late_stepping", "error_seen": ;
        default: begin
          fail($sformatf("unknown test %s", test_name));
          end_run();
