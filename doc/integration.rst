@@ -12,10 +12,10 @@ floorplan and budgets in Design plan.
 The block keeps one write per ingress port every two cycles while the hub's
 neighbours meet the bounds of Interface, section Full-rate condition.
 
-The figures in these notes come from run signoff-03, the release run of
-release 1.1 (commit ``5a4e861``) that rebuilt the base, ECO and metal
-revisions from a clean clone and judged every level with ``--release``,
-unless a row names another run.
+The figures in these notes come from run signoff-04, one ``make signoff``
+on a clean checkout of release 1.1 (commit ``77ae9bd``) that rebuilt the
+base, ECO and metal revisions and judged every level with ``--release``,
+unless a row names another run; run signoff-03 gave the same figures.
 Every level of the three revisions passed there, and the project's own
 checks passed on each, so release 1.1 is signed off in all three.
 Release 1.1 adds spare cells to every level, a timed ``scan_en`` tree and

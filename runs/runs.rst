@@ -531,3 +531,63 @@ A record of each run that decided something is named in the last column.
      - 0
      - partitions counted as macros
      - ``signoff-03.rst``
+   * - signoff-04
+     - iwa_slice
+     - GDS, SIGNOFF PASS, release, one make signoff
+     - +78.4 at sign-off
+     - 0
+     - +11.1 at sign-off
+     - 0
+     - 0
+     - 3,052
+     - ``signoff-04.rst``
+   * - signoff-04
+     - iwa_commit
+     - GDS, SIGNOFF PASS, release, one make signoff
+     - +54.5 at sign-off
+     - 0
+     - +6.0 at sign-off
+     - 0
+     - 0
+     - 8,150
+     - ``signoff-04.rst``
+   * - signoff-04
+     - iwa
+     - GDS, SIGNOFF PASS, release, one make signoff
+     - +63.6 at sign-off
+     - 0
+     - +4.8 at sign-off
+     - 2
+     - 0
+     - partitions counted as macros
+     - ``signoff-04.rst``
+   * - signoff-04
+     - iwa_slice-eco
+     - GDS, SIGNOFF PASS, release, one make signoff
+     - +78.1 at sign-off
+     - 0
+     - +11.1 at sign-off
+     - not routed globally again
+     - 0
+     - 3,057
+     - ``signoff-04.rst``
+   * - signoff-04
+     - iwa-eco
+     - GDS, SIGNOFF PASS, release, one make signoff
+     - +63.6 at sign-off
+     - 0
+     - +5.1 at sign-off
+     - not routed globally again
+     - 0
+     - partitions counted as macros
+     - ``signoff-04.rst``
+   * - signoff-04
+     - iwa-metal
+     - GDS, SIGNOFF PASS, release, one make signoff
+     - +63.5 at sign-off
+     - 0
+     - +5.4 at sign-off
+     - not routed globally again
+     - 0
+     - partitions counted as macros
+     - ``signoff-04.rst``

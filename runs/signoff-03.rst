@@ -252,7 +252,8 @@ Not run or not passed
 ---------------------
 
 * One uninterrupted ``make signoff`` on a clean checkout: this run was
-  started twice and finished by its parts, as described above.
+  started twice and finished by its parts, as described above (run
+  signoff-04 made one).
 * The plan's ECO reserves, read by ``make eco-reserves`` on this run's
   layouts: slice S3 +117.4 ps (reserve 60), APB decode +181.0 ps (100),
   and the ingress header registers +93.4 ps against 100, short by 6.6 ps
