@@ -537,29 +537,29 @@ module iwa
 
   // clock-domain bridge
   iwa_bridge_fifo #(.WIDTH(REQUEST_W)) u_request_fifo (
-    .write_clk  (apb_clk),
-    .write_rst_n(apb_reset_n),
-    .write_push (request_push),
-    .write_data (request_in),
-    .read_clk   (clk),
-    .read_rst_n (registers_rst_n),
-    .read_flush (request_flush),
-    .read_pop   (request_pop),
-    .read_valid (request_valid),
-    .read_data  (request_out)
+    .write_clk           (apb_clk),
+    .write_reader_running(core_ready),
+    .write_push          (request_push),
+    .write_data          (request_in),
+    .read_clk            (clk),
+    .read_rst_n          (registers_rst_n),
+    .read_flush          (request_flush),
+    .read_pop            (request_pop),
+    .read_valid          (request_valid),
+    .read_data           (request_out)
   );
 
   iwa_bridge_fifo #(.WIDTH(RESPONSE_W)) u_response_fifo (
-    .write_clk  (clk),
-    .write_rst_n(registers_rst_n),
-    .write_push (response_push),
-    .write_data (response_in),
-    .read_clk   (apb_clk),
-    .read_rst_n (apb_reset_n),
-    .read_flush (response_flush),
-    .read_pop   (response_pop),
-    .read_valid (response_valid),
-    .read_data  (response_out)
+    .write_clk           (clk),
+    .write_reader_running(apb_running),
+    .write_push          (response_push),
+    .write_data          (response_in),
+    .read_clk            (apb_clk),
+    .read_rst_n          (apb_reset_n),
+    .read_flush          (response_flush),
+    .read_pop            (response_pop),
+    .read_valid          (response_valid),
+    .read_data           (response_out)
   );
 
   // This synchronizer has no reset and keeps running through a core reset.
@@ -579,9 +579,11 @@ module iwa
     .sync_out(bridge_running)
   );
 
+  // This synchronizer has no reset either, because it clears the request
+  // FIFO's write pointer and must keep the core's state through an APB reset.
   iwa_sync u_core_ready_sync (
     .clk     (apb_clk),
-    .rst_n   (apb_reset_n),
+    .rst_n   (1'b1),
     .async_in(init_done),
     .sync_out(core_ready)
   );

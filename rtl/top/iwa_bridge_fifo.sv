@@ -4,7 +4,7 @@ module iwa_bridge_fifo #(
 ) (
   // write side
   input  logic              write_clk,
-  input  logic              write_rst_n,
+  input  logic              write_reader_running,
   input  logic              write_push,
   input  logic [WIDTH-1:0]  write_data,
 
@@ -48,8 +48,12 @@ module iwa_bridge_fifo #(
   // and no more than one entry is ever in use.
   assign write_binary_d = write_binary_q + POINTER_W'(write_push);
 
+  // The write pointer is cleared only while the reader is seen in reset, and
+  // never by a reset of the write side alone. A jump of the pointer then
+  // reaches a reader that is flushing, whatever the order in which the
+  // pointer and the reader's own flag cross.
   always_ff @(posedge write_clk) begin
-    if (!write_rst_n) begin
+    if (!write_reader_running) begin
       write_binary_q <= '0;
       write_gray_q <= '0;
     end else begin
@@ -65,9 +69,9 @@ module iwa_bridge_fifo #(
   end
 
   // read side
-  // Each pointer is reset only in its own domain. A flush empties the FIFO by
-  // moving the read pointer onto the synchronized write pointer, which keeps
-  // the pointers consistent through a reset of either domain alone.
+  // A flush empties the FIFO by moving the read pointer onto the
+  // synchronized write pointer. The reader flushes from its own reset until
+  // both sides run again.
   iwa_sync #(.WIDTH(POINTER_W)) u_write_pointer_sync (
     .clk     (read_clk),
     .rst_n   (read_rst_n),

@@ -197,7 +197,9 @@ module iwa_ingress
     end
   end
 
-  assign ig_ready = ready_q;
+  // The reset input also holds ready low, because ready_q is cleared one edge
+  // after the logic behind it is reset.
+  assign ig_ready = ready_q & rst_n;
   assign framing_error = framing_error_q;
 
   // pin registers and the channel stage to the commit unit

@@ -81,7 +81,9 @@ module iwa_update_router
     addr_q <= pin_addr_q[ADDR_W-1:SLICE_W];
   end
 
-  assign upd_ready = ready_q;
+  // The reset input also holds ready low, because ready_q is cleared one edge
+  // after the logic behind it is reset.
+  assign upd_ready = ready_q & rst_n;
   assign ntc_valid = valid_q;
   assign ntc_alloc = alloc_q;
   assign ntc_addr = addr_q;
