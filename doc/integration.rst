@@ -413,8 +413,8 @@ Resets
 
 ``rst_n`` resets the ``clk`` domain and ``apb_rst_n`` the APB side.
 Both are active low and asynchronous at the pins.
-Each must stay asserted for at least two rising edges of its clock,
-with both clocks running.
+Both must be asserted at power-up, and each must stay asserted for at least
+two rising edges of its clock, with both clocks running.
 
 .. list-table::
    :header-rows: 1

@@ -35,7 +35,8 @@ Ports
    * - ``apb_clk``
      - in
      - 1
-     - APB clock, 10 ns, asynchronous to ``clk``
+     - APB clock, 10 ns, asynchronous to ``clk``, may stop between APB
+       accesses, and must run during a reset
    * - ``apb_rst_n``
      - in
      - 1
@@ -162,17 +163,20 @@ Ingress
 A write is exactly two beats, and the header is taken with the first.
 ``igP_last`` is 0 on the first beat and 1 on the second.
 Beats of one write need not be in consecutive cycles.
+``igP_valid`` may fall again before its beat is taken.
 
 ``igP_ready`` comes from a register.
-It is high only while the port is out of reset, filter initialization is
-done, and the port holds a free line slot and room in its header queue.
+Outside a core reset (section Resets), it is high only while filter
+initialization is done and the port holds a free line slot and room in its
+header queue.
 Once a first beat has been accepted, ``igP_ready`` stays high until the
 second beat of that write has been accepted, so no beat in flight is refused.
 ``igP_ready`` changes only between writes.
 
 Each port has 32 line slots in the commit unit.
 A slot is taken by the first beat and freed after the line has been read out
-for egress.
+for egress, and a first beat can take it from the sixth edge after the line
+starts to leave.
 
 Framing errors:
 
@@ -197,9 +201,10 @@ complete.
 Each egress transfer spends one credit.
 Each egress port holds EG_CREDITS = 16 credits after a core reset.
 A cycle with ``egE_credit`` high returns one credit.
-The receiver never returns more credits than it has been sent lines;
-a return is ignored when 16 credits are held before that cycle's transfer
-is counted.
+A credit returned at edge r can start a line at edge r + 2 or later.
+The receiver never returns more credits than it has been sent lines.
+A return sampled at edge r is ignored when 16 credits are held once the line
+start at edge r, if any, is counted.
 
 A line is sent with ``egE_valid`` high for one cycle.
 ``egE_hdr`` and ``egE_data`` are defined only while ``egE_valid`` is high.
@@ -220,12 +225,14 @@ A write goes coherent if any of these holds, and to memory otherwise:
   been written into the filter;
 * the slice's conflict table holds its line (a coherent write in flight);
 * the slice's memory-path tracker holds its line (a memory-path write whose
-  line has not left egress);
+  line has not left egress, or a revoked write until its completion);
 * the memory-path tracker has no free entry.
 
 A coherent write holds a conflict-table entry until its completion arrives.
 A memory-path write holds a memory-path tracker entry until its line leaves
 egress.
+It matches its line in decisions registered up to two edges after its
+transfer, and a revoked write holds its entry until its completion.
 
 Each slice has CT_ENTRIES = 48 conflict-table entries and 16 memory-path
 tracker entries.
@@ -241,14 +248,17 @@ This holds also for back-to-back writes decided in consecutive cycles.
 Header-to-decision latency, from the edge at which ingress accepts the first
 beat to the edge at which the slice registers its decision, is at most 7
 cycles when nothing else contends for the slice.
+Nothing else contends when no other header or notice of that slice is
+waiting or in its pipeline, no earlier header of the write's port is
+waiting, and the slice has an admission credit free.
 
 Notices
 -------
 
 A notice is taken at an edge with ``upd_valid`` and ``upd_ready`` high.
-``upd_ready`` comes from a register and is high only while every slice's
-notice queue has room for all notices already accepted toward it, and the
-block is out of reset with initialization done.
+``upd_ready`` comes from a register.
+Outside a core reset, it is high only while initialization is done and every
+slice's notice queue has room for all notices already accepted toward it.
 Notices are steered to slices by address bits 1:0.
 
 A notice is applied to the filter copy by read-modify-write:
@@ -265,11 +275,8 @@ A notice is applied to the filter copy by read-modify-write:
 * An eviction that matches no way subtracts one from the overflow count if
   it is not zero, and counts in NOTICE_ERRORS if it is zero.
 
-A notice waits in its slice's queue while lookups take the SRAM port and
-the queue is at most half full.
-It stays in the decision compare while it waits, so decisions are not
-affected, but an eviction keeps its line coherent until it is applied.
-When the queue is more than half full, notices win the port.
+A notice stays in the decision compare while it waits in its slice's queue.
+When the queue is more than half full, notices win the SRAM port.
 
 The overflow count is 3 bits and saturates at 7.
 Once at 7 it stays there, and the set goes coherent, until the next core
@@ -283,8 +290,10 @@ Notice visibility contract
 
 An allocation notice accepted at edge a is honoured by every decision
 registered at edge a + V_d or later, with V_d = 4.
-An eviction takes effect in decisions once it has been written into the
-filter copy; until then a write to its line may still go coherent.
+Until an eviction has been written, the way that it clears still holds its
+line, so a write to that line goes coherent.
+The time until it is written is free: it waits without bound while lookups
+take the SRAM port and its queue is at most half full.
 No memory-path line whose address equals that of an allocation notice
 accepted at edge a is transferred on egress at edge a + V or later, with
 V = 9.
@@ -301,12 +310,14 @@ Full-rate condition
 ~~~~~~~~~~~~~~~~~~~
 
 All four ingress ports run at one write every two cycles while notices
-arrive at up to one every two cycles over the block, spread evenly over the
-slices, with each egress credit returned within 8 cycles of its transfer and
-each completion within 32 cycles of its line's egress transfer.
-The egress credit loop is then at most 12 cycles, which 16 credits cover at
+arrive at up to one every two cycles over the block, with the writes' slices
+taken in turn or uniformly at random, and the notices' in turn.
+This holds while each egress credit is returned within 8 cycles of its
+transfer and each completion arrives within 32 cycles of its line's egress
+transfer.
+The egress credit loop is then at most 14 cycles, which 16 credits cover at
 one line a cycle.
-A slice then holds at most about 0.5 x (32 + 12) = 22 coherent writes at
+A slice then holds at most about 0.5 x (32 + 20) = 26 coherent writes at
 once, within its CT_ENTRIES.
 The same holds with filtering disabled and every write coherent.
 
@@ -320,6 +331,8 @@ An entry below CT_ENTRIES frees a conflict-table entry.
 An entry 48 + i frees memory-path tracker entry i of a revoked write.
 A completion that names an entry that holds no coherent write is ignored and
 counts in CPL_ERRORS.
+If both lanes name one entry in one cycle, lane 0 frees it and lane 1 counts
+as a completion to an entry that holds no coherent write.
 
 Registers
 ---------
@@ -346,7 +359,8 @@ Addresses from 0x800 are APB-side registers.
      - CONTROL
      - RW
      - 0
-     - bits 3:0 filter_enable per slice; bits 7:4 parity_inject per slice
+     - bits 3:0 filter_enable per slice, bits 7:4 parity_inject per slice,
+       and bits 31:8 reserved, read as 0
    * - 0x008
      - STATUS
      - RO
@@ -356,7 +370,7 @@ Addresses from 0x800 are APB-side registers.
      - MEM_WRITES
      - RO
      - 0
-     - writes decided to memory
+     - writes decided to memory, revoked ones included
    * - 0x014
      - COH_WRITES
      - RO
@@ -371,7 +385,9 @@ Addresses from 0x800 are APB-side registers.
      - PARITY_ERRORS
      - RO
      - 0
-     - lookups and notice reads that found a way with bad parity
+     - lookups and notice reads that found a way with bad parity.
+       Every write is looked up, also one that is forced coherent or whose
+       slice has filtering disabled.
    * - 0x020
      - NOTICE_ERRORS
      - RO
@@ -386,8 +402,8 @@ Addresses from 0x800 are APB-side registers.
      - CPL_ERRORS
      - RO
      - 0
-     - cycles in which a slice took at least one completion to an entry
-       that holds no coherent write
+     - one for each slice in each cycle in which it took at least one
+       completion to an entry that holds no coherent write
    * - 0x800
      - SCRATCH
      - RW
@@ -410,11 +426,15 @@ An access gets PSLVERR, with PRDATA 0, when its address is not in the map,
 or it is to a core register while the core is in reset or filter
 initialization is not done, or a core reset arrives while it waits.
 APB-side registers answer with one wait state.
+So does an access that is not in the map because its address is from 0x800
+or its bits 1:0 are not zero.
+Any other address below 0x800 answers after the bridge round trip, and a
+core access refused during a core reset or initialization answers after four
+wait states.
 An access that starts within three ``apb_clk`` cycles after ``apb_rst_n``
 rises can take more than one wait state.
 An access to a core register that starts less than three ``apb_clk`` cycles
 before initialization is done may complete normally.
-Core registers answer after the bridge round trip.
 
 Requests that meet
 ------------------
@@ -437,8 +457,8 @@ Requests that meet
        A memory-path write and a later coherent write to the same line from
        another port can therefore reach memory in either order.
    * - A notice and a lookup to one set
-     - A lookup decided at edge a + V_d or later honours a notice accepted at
-       edge a.
+     - A lookup decided at edge a + V_d or later honours an allocation
+       notice accepted at edge a.
        A lookup decided earlier may or may not honour it.
        A memory-path write that misses the notice is revoked, so that no
        memory-path line leaves at edge a + V or later.
@@ -447,8 +467,10 @@ Requests that meet
    * - A completion and an allocation of a conflict-table entry
      - A completion reaches its slice three edges after it is taken at the
        pins, and the entry that it frees is free from the next cycle.
-       A write decided in the cycle of the completion may still count the
-       freed entry as a match, and then goes coherent.
+       For a completion taken at edge c, a write decided at edge c + 4 or
+       earlier may still count the freed entry as a match, and then goes
+       coherent.
+       One decided at c + 5 or later does not.
    * - A revoke and a release of one tracker entry
      - If the line has started to leave, the revoke is dropped and the
        release frees the entry.
@@ -464,13 +486,18 @@ Requests that meet
    * - An APB access and an APB reset
      - The access in progress is abandoned, and the bridge is flushed on both
        sides.
+       An access to a core register that is in the bridge is carried out once
+       or dropped, and never repeated.
 
 Resets
 ------
 
 A core reset (``rst_n``) clears all ``clk`` state, drops writes and notices
-in flight, holds ``igP_ready`` and ``upd_ready`` low, and answers APB
-accesses to core registers with PSLVERR until initialization is done.
+in flight, and answers APB accesses to core registers with PSLVERR until
+initialization is done.
+``igP_ready`` and ``upd_ready`` are low from the second rising edge of
+``clk`` after ``rst_n`` falls, and a transfer at the first edge is dropped
+with the writes in flight.
 The home agent and the egress receivers are reset with the block; the
 root-port stacks need not be.
 After the reset ends, each slice writes zeros with good parity to all 256
@@ -485,6 +512,7 @@ until the bridge has left reset (a few ``apb_clk`` cycles) and then completes
 normally.
 
 Each reset is synchronized into the other domain for the bridge.
+Both resets must be asserted at power-up.
 Each reset must stay asserted for at least two rising edges of its own clock,
 with both clocks running.
 
@@ -676,8 +704,9 @@ reads after memory writes, coherent writes and overflow events alone.
 Two APB reads never sample the core at the same edge, so the run checks the
 exact edge by the offset of the error from each read.
 A read samples the core a fixed number of edges after the last ``clk`` edge
-before the rising edge of ``apb_clk`` at which it enters the bridge, and the
-offset is counted from that ``clk`` edge.
+before the first rising edge of ``apb_clk`` at which PSEL and PENABLE are
+sampled high, where it enters the bridge, and the offset is counted from that
+``clk`` edge.
 The run moves one error an edge at a time against reads of its counter, and
 finds the last offset at which the read shows the error.
 It then reads STATUS with the first error after a core reset at that offset

@@ -116,12 +116,13 @@ Lookups and read-modify-writes share the single SRAM port.
 After each read-modify-write, waiting lookups get the next two port cycles.
 Otherwise a waiting lookup goes first unless the notice queue holds more than
 half of its NOTICE_DEPTH = 8 entries.
-Neither side can be starved.
+A lookup waits at most two port cycles, and a notice can wait without
+bound while its queue is at most half full.
 
 Admitted headers wait in the input FIFO (IN_FIFO_DEPTH = 8).
 The conflict table holds CT_ENTRIES = 48 coherent writes in flight, and the
 memory-path tracker holds MT_ENTRIES = 16 memory-path writes whose lines have
-not left egress.
+not left egress, and revoked writes until their completions.
 
 Commit unit
 ~~~~~~~~~~~
@@ -292,9 +293,9 @@ Each resource below must hold its rate for the length of its loop.
        hold the port
    * - admission credits per slice
      - CT_ENTRIES = 48
-     - c + 12 cycles for a coherent write, where c is the completion's delay
+     - c + 20 cycles for a coherent write, where c is the completion's delay
        after egress
-     - 0.5 (c + 12)
+     - 0.5 (c + 20)
    * - memory-path tracker per slice
      - MT_ENTRIES = 16
      - 8 cycles from S3 to the release
@@ -303,19 +304,19 @@ Each resource below must hold its rate for the length of its loop.
    * - line slots per port
      - SLOTS = 32
      - 12 cycles from first beat to the next ready
-     - 6, so egress can stall for about 50 cycles
+     - 6, so egress can stall for 48 cycles at full rate
    * - egress credits per egress port
      - EG_CREDITS = 16
-     - r + 4 cycles, where r is the receiver's return delay
-     - r + 4
+     - r + 6 cycles, where r is the receiver's return delay
+     - r + 6
 
 Interface, section Full-rate condition, bounds the neighbours so that every
 row holds.
 With each completion within 32 cycles of its line's egress transfer, a slice
-needs 0.5 x (32 + 12) = 22 admission credits, and CT_ENTRIES = 48 keeps the
-full rate for completions within 84 cycles.
-With each egress credit returned within 8 cycles, the credit loop is 12
-cycles, and 16 credits keep one line a cycle for returns within 12 cycles.
+needs 0.5 x (32 + 20) = 26 admission credits, and CT_ENTRIES = 48 keeps the
+full rate for completions within 76 cycles.
+With each egress credit returned within 8 cycles, the credit loop is 14
+cycles, and 16 credits keep one line a cycle for returns within 10 cycles.
 
 Targets
 -------
@@ -1388,7 +1389,7 @@ Each counterexample becomes a testbench test.
 Both models ran with the update path of three edges and found no error.
 The message model reached 4,695,311 states in 197 s and the pipeline model
 589,605 states in 95 s, as recorded in Protocol models, section Results.
-They also showed two behaviours that Interface now states:
+They also showed two behaviours that Interface states:
 
 * Cross-port order on one line is free.
   A memory-path write and a later coherent write to its line from another
