@@ -52,5 +52,6 @@ export SETUP_SLACK_MARGIN = 50
 export MAX_ROUTING_LAYER = M7
 # The global router ran short by one to five horizontal tracks along the
 # north edge over ingress ports 1 and 2, where detailed routing closed with
-# no violation; the horizontal layers keep 90% of their tracks instead of 75%.
-export LAYER_ADJUSTMENTS = M2 0.05 M3 0.10 M4 0.05 M5 0.10 M6 0.05 M7 0.10
+# no violation. The horizontal layers (M2, M4, M6) keep 90% of their tracks
+# instead of 75%, and the vertical layers keep 75%.
+export LAYER_ADJUSTMENTS = M2 0.10 M4 0.10 M6 0.10
