@@ -74,6 +74,50 @@ bench-faults:
 	done; exit $$failed
 bench-faults: $(BENCH_DIR)/files.f
 
+# The bridge's crossing cases, with a transport delay on the input of one
+# synchronizer at a time. The delays reach into the RTL, so the testbench
+# holds them under IWA_TB_CROSSING_DELAY and only this target defines it.
+CROSSING_CASES ?= 48
+
+.PHONY: bench-crossing
+bench-crossing: $(BENCH_DIR)/files.f
+	@mkdir -p $(BENCH_DIR)/crossing; log=$(BENCH_DIR)/crossing/sim.log; start=$$(date +%s.%N); \
+	poppy sim -f $(BENCH_DIR)/files.f -D IWA_TB_CROSSING_DELAY --top iwa_tb --timescale 1ns/1ps --threads 1 \
+	  --build-threads $(BENCH_JOBS) --cache $(BENCH_DIR)/crossing/poppy +test=bridge_crossing +seed=$(SEED) \
+	  +period_ns=$(PERIOD_NS) > $$log 2>&1; rc=$$?; end=$$(date +%s.%N); \
+	passed=$$(grep -c 'crossing case .*: pass$$' $$log); \
+	grep 'crossing case .*: FAIL$$' $$log | sed 's/^\[[0-9]*\] /  /'; \
+	printf 'bridge_crossing: %s of $(CROSSING_CASES) cases passed, %6.2f s\n' $$passed $$(echo "$$end - $$start" | bc); \
+	if [ $$rc -ne 0 ] || ! grep -q '^BENCH PASS' $$log || [ $$passed -ne $(CROSSING_CASES) ]; then \
+	  grep -m 5 '^BENCH FAIL' $$log | cut -c 1-200; tail -3 $$log; exit 1; fi
+
+# The run named for each planted fault of tests/cases/reset_*.patch must fail
+# a check in a patched copy of the RTL.
+RESET_FAULTS := $(sort $(wildcard tests/cases/reset_*.patch))
+RESET_FAULT_RUNS ?= reset_ready_late:core_reset reset_bridge_pointer:bridge_crossing
+
+.PHONY: reset-faults
+reset-faults: $(BENCH_DIR)/files.f
+	@test -n "$(RESET_FAULTS)" || { echo "no reset faults in tests/cases"; exit 1; }
+	@failed=0; for fault in $(RESET_FAULTS); do \
+	  name=$$(basename $$fault .patch); dir=$(BENCH_DIR)/faults/$$name; \
+	  run=$$(printf '%s\n' $(RESET_FAULT_RUNS) | sed -n "s/^$$name://p"); \
+	  if [ -z "$$run" ]; then echo "$$name: no run is named for it"; failed=1; continue; fi; \
+	  defines=; [ $$run = bridge_crossing ] && defines="-D IWA_TB_CROSSING_DELAY"; \
+	  rm -rf $$dir; mkdir -p $$dir; cp -r rtl $$dir/; \
+	  if ! patch -s -p1 -d $$dir < $$fault; then echo "$$name: the patch did not apply"; failed=1; continue; fi; \
+	  sed "s#^rtl/#$$dir/rtl/#" $(BENCH_DIR)/files.f > $$dir/files.f; \
+	  poppy sim -f $$dir/files.f $$defines --top iwa_tb --timescale 1ns/1ps --threads 1 --build-threads $(BENCH_JOBS) \
+	    --cache $$dir/poppy +test=$$run +seed=$(SEED) +period_ns=$(PERIOD_NS) > $$dir/sim.log 2>&1; \
+	  if grep -q '^BENCH PASS' $$dir/sim.log; then \
+	    echo "$$name: the $$run run passed"; failed=1; \
+	  elif ! grep -q "test $$run," $$dir/sim.log || grep -q "unknown test" $$dir/sim.log; then \
+	    echo "$$name: the $$run run did not start"; tail -5 $$dir/sim.log; failed=1; \
+	  elif ! grep -q '^BENCH FAIL' $$dir/sim.log; then \
+	    echo "$$name: the $$run run ended without a failed check"; tail -5 $$dir/sim.log; failed=1; \
+	  else echo "$$name: caught by $$run"; grep -m 3 '^BENCH FAIL' $$dir/sim.log | cut -c 1-200 | sed 's/^/  /'; fi; \
+	done; exit $$failed
+
 # The review_cases run must fail a check on each planted fault of
 # tests/cases/review_*.patch, each in a patched copy of the RTL.
 REVIEW_FAULTS := $(sort $(wildcard tests/cases/review_*.patch))
