@@ -7,7 +7,7 @@ SYNTH_BUILD := $(PROJECT_DIR)/build/synth
 FLOW_BUILD := $(PROJECT_DIR)/build/flow
 SIGNOFF ?= signoff
 PYTHON ?= python3
-CI_STEPS := ci-design ci-tests ci-place ci-equiv ci-early ci-floorplan
+CI_STEPS := ci-design ci-tests ci-bridge ci-place ci-equiv ci-early ci-floorplan
 CI_LOGS := build/ci
 
 export FLOW_HOME
@@ -70,6 +70,10 @@ ci-design:
 
 ci-tests:
 	$(PYTHON) -m pytest -q tests
+
+# the bridge's crossing cases, and the reset faults that they and the core
+# reset run must catch
+ci-bridge: bench-crossing reset-faults
 
 ci-place: global-place-iwa_slice
 

@@ -545,9 +545,9 @@
        "stale_memory", "overflow_parity", "errors_regs", "same_line", "counterexamples", "review_cases",
 -      "mutant_cases": ;
 +      "mutant_cases", "eco_cases", "late_stepping": ;
-       default: begin
-         fail($sformatf("unknown test %s", test_name));
-         end_run();
+ `ifdef IWA_TB_CROSSING_DELAY
+       "bridge_crossing": ;
+ `endif
 @@ -3340,6 +3773,8 @@
      if (test_name == "counterexamples") begin
        test_counterexamples();

@@ -711,6 +711,30 @@ module iwa_tb;
     end
   endfunction
 
+  // ready outputs as sampled from the second edge after rst_n falls
+  bit rst_n_released = 1'b0;
+  int fall_edges = -1;
+  logic [NUM_PORTS-1:0] edge1_first_beats = '0;
+  logic edge1_notice = 1'b0;
+
+  always @(posedge rst_n) rst_n_released = 1'b1;
+
+  always @(negedge rst_n) begin
+    if (rst_n_released) fall_edges = 0;
+  end
+
+  always @(posedge clk) begin
+    if (fall_edges >= 0) fall_edges++;
+    if (fall_edges == 1) begin
+      edge1_first_beats = ig_valid & ig_ready & ~ig_last;
+      edge1_notice = upd_valid & upd_ready;
+    end
+    if (fall_edges >= 2 && (!rst_n || in_init())) begin
+      if (ig_ready !== '0) fail($sformatf("ingress ready %b at edge %0d after rst_n fell", ig_ready, fall_edges));
+      if (upd_ready !== 1'b0) fail($sformatf("upd_ready %b at edge %0d after rst_n fell", upd_ready, fall_edges));
+    end
+  end
+
   // egress receivers and scoreboard
   function automatic void egress_monitor(int e);
     logic [EG_HDR_W-1:0] h;
@@ -1393,6 +1417,16 @@ module iwa_tb;
     wait_until(WAIT_RESET_HIGH);
   endtask
 
+  // rst_n falls a fraction of a period after edge0, between the bench's own edges
+  task automatic core_reset_fall_at(longint edge0, real fraction);
+    real delay_ns = edge_ns(edge0) + fraction * clk_period_ns - $realtime;
+    if (delay_ns <= 0.0) fail($sformatf("bench: edge %0d has passed", edge0));
+    #(delay_ns);
+    core_reset_req = 1'b1;
+    rst_n = 1'b0;
+    reset_fall();
+  endtask
+
   // hold egress credits
   task automatic use_up_credits(int e);
     push_fillers(e);
@@ -1714,6 +1748,68 @@ module iwa_tb;
       core_reset(RESET_CYCLES + k);
       wait_init();
       expect_read(REG_CONTROL, 32'h0);
+    end
+
+    reset_fall_phases();
+  endtask
+
+  // Every port and the update port hold a transfer as rst_n falls. A port
+  // that sends a second beat at edge 1 offers its next first beat at edge 2,
+  // which must wait for initialization.
+  task automatic reset_fall_phases();
+    real fractions [3] = '{0.1, 0.5, 0.9};
+
+    foreach (fractions[k]) begin
+      for (int split = 0; split < 2; split++) begin
+        int late_port = (split == 1) ? k : -1;
+        longint edge1;
+        logic [NUM_PORTS-1:0] first_at_edge1 = '0;
+        int dropped = 0;
+
+        // lines in flight
+        credit_hold = '{default: 1'b1};
+        cpl_hold = '1;
+        for (int n = 0; n < 10; n++) begin
+          for (int p = 0; p < NUM_PORTS; p++)
+            stim.push_write(p, stim.fresh_line(stim.rand_range(0, NUM_SLICES - 1)), 1'b0, stim.rand_range(0, 2), stim.rand_range(0, 1));
+        end
+        for (int n = 0; n < 8; n++) stim.push_notice(1'b1, stim.fresh_line(n % NUM_SLICES), 1);
+        wait_ingress_taken();
+        wait_notices_taken();
+
+        // transfers at edges 1 and 2
+        edge1 = now_edge + 4;
+        for (int p = 0; p < NUM_PORTS; p++) begin
+          if (p == late_port) begin
+            stim.push_write(p, stim.fresh_line(p), 1'b0, 0, 0, edge1 - 1);
+            stim.push_write(p, stim.fresh_line(p), 1'b0, 0, 0, edge1 + 1);
+          end else begin
+            stim.push_write(p, stim.fresh_line(p), 1'b0, 0, 0, edge1);
+            first_at_edge1[p] = 1'b1;
+          end
+        end
+        stim.push_notice(1'b1, stim.fresh_line(0), 0, edge1);
+        stim.push_notice(1'b1, stim.fresh_line(1), 0, edge1);
+        core_reset_fall_at(edge1 - 1, fractions[k]);
+        foreach (writes[i]) dropped += int'(writes[i].dropped && writes[i].epoch == epoch - 1);
+        wait_cycles(2);
+        info($sformatf("rst_n fell %0.0f%% of a period after edge %0d with %0d writes in flight, and edge %0d took first beats %b and notice %b",
+                       100.0 * fractions[k], edge1 - 1, dropped, edge1, edge1_first_beats, edge1_notice));
+        if (edge1_first_beats !== first_at_edge1 || edge1_notice !== 1'b1)
+          fail($sformatf("bench: first beats %b and notice %b taken at the first edge of the reset, expected %b and 1",
+                         edge1_first_beats, edge1_notice, first_at_edge1));
+
+        wait_cycles(RESET_CYCLES);
+        release_holds();
+        core_reset_req = 1'b0;
+        wait_until(WAIT_RESET_HIGH);
+        wait_init();
+        wait_ingress_taken();
+        wait_notices_taken();
+        drain();
+        check_counters();
+        expect_read(REG_INGRESS_ERRORS, 32'($countones(first_at_edge1)));
+      end
     end
   endtask
 
@@ -3447,12 +3543,258 @@ module iwa_tb;
     end_run();
   endtask
 
+`ifdef IWA_TB_CROSSING_DELAY
+  // Bridge crossings with a transport delay on the input of one synchronizer,
+  // within the constraints' bound of 1 ns for each crossing path, so that
+  // either synchronizer of a FIFO can resolve first. The delays need the RTL's
+  // own names, so netlist and Verilator runs leave this code out.
+  localparam int POINTER_BITS = 2;
+  localparam int APB_FLAG = 0;
+  localparam int REQUEST_POINTER = 1;
+  localparam int CORE_FLAG = 2;
+  localparam int RESPONSE_POINTER = 3;
+
+  real crossing_delay_ns [4] = '{default: 0.0};
+  longint source_change_ps [4] = '{default: -1};
+  longint input_change_ps [4] = '{default: -1};
+  logic apb_running_in;
+  logic [POINTER_BITS-1:0] request_pointer_in;
+  logic core_ready_in;
+  logic [POINTER_BITS-1:0] response_pointer_in;
+  longint clk_rise_ps = -1;
+  longint apb_rise_ps = -1;
+  longint request_push_ps = -1;
+
+  function automatic longint now_ps();
+    return longint'($realtime * 1000.0);
+  endfunction
+
+  function automatic longint clk_period_ps();
+    return longint'(clk_low_ns * 1000.0) + longint'(clk_high_ns * 1000.0);
+  endfunction
+
+  function automatic longint apb_period_ps();
+    return longint'(APB_HALF_NS * 2000.0);
+  endfunction
+
+  function automatic string crossing_name(int path);
+    case (path)
+      APB_FLAG: return "u_apb_running_sync";
+      REQUEST_POINTER: return "u_request_fifo.u_write_pointer_sync";
+      CORE_FLAG: return "u_core_ready_sync";
+      default: return "u_response_fifo.u_write_pointer_sync";
+    endcase
+  endfunction
+
+  // delayed copies of each synchronizer's source
+  always @(dut.apb_reset_n) begin
+    source_change_ps[APB_FLAG] = now_ps();
+    apb_running_in <= #(crossing_delay_ns[APB_FLAG]) dut.apb_reset_n;
+  end
+
+  always @(dut.u_request_fifo.write_gray_q) begin
+    source_change_ps[REQUEST_POINTER] = now_ps();
+    request_pointer_in <= #(crossing_delay_ns[REQUEST_POINTER]) dut.u_request_fifo.write_gray_q;
+  end
+
+  always @(dut.init_done) begin
+    source_change_ps[CORE_FLAG] = now_ps();
+    core_ready_in <= #(crossing_delay_ns[CORE_FLAG]) dut.init_done;
+  end
+
+  always @(dut.u_response_fifo.write_gray_q) begin
+    source_change_ps[RESPONSE_POINTER] = now_ps();
+    response_pointer_in <= #(crossing_delay_ns[RESPONSE_POINTER]) dut.u_response_fifo.write_gray_q;
+  end
+
+  always @(dut.u_apb_running_sync.async_in) input_change_ps[APB_FLAG] = now_ps();
+  always @(dut.u_request_fifo.u_write_pointer_sync.async_in) input_change_ps[REQUEST_POINTER] = now_ps();
+  always @(dut.u_core_ready_sync.async_in) input_change_ps[CORE_FLAG] = now_ps();
+  always @(dut.u_response_fifo.u_write_pointer_sync.async_in) input_change_ps[RESPONSE_POINTER] = now_ps();
+
+  task automatic crossing_delays_on();
+    if ($bits(dut.u_request_fifo.write_gray_q) != POINTER_BITS || $bits(dut.u_response_fifo.write_gray_q) != POINTER_BITS)
+      fail("bench: the bridge pointers are not POINTER_BITS wide");
+    force dut.u_apb_running_sync.async_in = apb_running_in;
+    force dut.u_request_fifo.u_write_pointer_sync.async_in = request_pointer_in;
+    force dut.u_core_ready_sync.async_in = core_ready_in;
+    force dut.u_response_fifo.u_write_pointer_sync.async_in = response_pointer_in;
+  endtask
+
+  // the last change of the source must reach the synchronizer exactly delayed
+  function automatic void check_crossing_delay(int path, longint since_ps);
+    longint wanted = longint'(crossing_delay_ns[path] * 1000.0);
+    if (source_change_ps[path] < since_ps)
+      info($sformatf("the source of %s did not change", crossing_name(path)));
+    else if (input_change_ps[path] - source_change_ps[path] != wanted)
+      fail($sformatf("bench: %s took its input %0d ps after the source, not %0d ps", crossing_name(path),
+                     input_change_ps[path] - source_change_ps[path], wanted));
+  endfunction
+
+  // clock phases
+  always @(posedge clk) clk_rise_ps = now_ps();
+  always @(posedge apb_clk) apb_rise_ps = now_ps();
+
+  always @(posedge apb_clk) begin
+    if (dut.request_push === 1'b1) request_push_ps = now_ps();
+  end
+
+  // The first apb_clk edge after after_ps that a clk edge follows by exactly
+  // offset_ps. At the default periods the clocks drift by 1 ps in each
+  // apb_clk cycle.
+  function automatic longint apb_edge_with_offset(longint after_ps, longint offset_ps);
+    longint clk_ps = clk_period_ps();
+    longint x = apb_rise_ps;
+    while (x <= after_ps) x += apb_period_ps();
+    for (int k = 0; k < 2 * clk_ps; k++) begin
+      if (clk_rise_ps + ((x - clk_rise_ps) / clk_ps + 1) * clk_ps - x == offset_ps) return x;
+      x += apb_period_ps();
+    end
+    fail($sformatf("bench: no apb_clk edge is followed by a clk edge %0d ps later", offset_ps));
+    return after_ps + apb_period_ps();
+  endfunction
+
+  task automatic wait_until_ps(longint t);
+    if (t <= now_ps()) fail($sformatf("bench: %0d ps has passed", t));
+    else #(real'(t - now_ps()) / 1000.0);
+  endtask
+
+  // both resets, so that every bridge pointer starts at 0
+  task automatic fresh_bridge();
+    apb_rst_n = 1'b0;
+    core_reset_req = 1'b1;
+    repeat (3) @(posedge apb_clk);
+    #(1.0);
+    apb_rst_n = 1'b1;
+    scratch_value = '0;
+    core_reset_req = 1'b0;
+    wait_until(WAIT_RESET_HIGH);
+    wait_init();
+  endtask
+
+  // APB reset alone, falling 100 ps before an apb_clk edge that a clk edge
+  // follows by offset_ps
+  task automatic crossing_apb_reset(int path, real delay_ns, longint offset_ps);
+    longint start_ps;
+    longint edge_ps;
+
+    expect_read(REG_ID, ID_EXPECTED);
+    control_write(32'h0000_0001);
+    control_write(32'h0000_000F);
+    start_ps = now_ps();
+    crossing_delay_ns[path] = delay_ns;
+    edge_ps = apb_edge_with_offset(start_ps + 2 * apb_period_ps(), offset_ps);
+    wait_until_ps(edge_ps - 100);
+    apb_rst_n = 1'b0;
+    repeat (3) @(negedge apb_clk);
+    @(posedge apb_clk);
+    #(1.0);
+    apb_rst_n = 1'b1;
+    scratch_value = '0;
+
+    expect_read(REG_CONTROL, 32'h0000_000F);
+    expect_read(REG_ID, ID_EXPECTED);
+    check_crossing_delay(path, start_ps);
+    crossing_delay_ns[path] = 0.0;
+  endtask
+
+  // core reset alone as a read of MEM_WRITES enters the bridge, with the
+  // second clk edge of the reset lead_ps before the apb_clk edge that pushes it
+  task automatic crossing_core_reset(int path, real delay_ns, longint lead_ps);
+    longint start_ps;
+    longint push_ps;
+    int ticket;
+
+    expect_read(REG_ID, ID_EXPECTED);
+    expect_read(REG_CONTROL, 32'h0);
+    start_ps = now_ps();
+    crossing_delay_ns[path] = delay_ns;
+    push_ps = apb_edge_with_offset(start_ps + 3 * apb_period_ps(), clk_period_ps() - lead_ps);
+
+    // The master takes the read at the next falling edge of apb_clk, and the
+    // slave pushes it at the second rising edge after that.
+    wait_until_ps(push_ps - 3 * apb_period_ps() / 2 - 2000);
+    ticket = apb_submit(1'b0, REG_MEM_WRITES, '0);
+    wait_until_ps(push_ps - lead_ps - 3 * clk_period_ps() / 2);
+    core_reset_req = 1'b1;
+    rst_n = 1'b0;
+    reset_fall();
+    wait_until(WAIT_APB, ticket, 0, 4000);
+    if (request_push_ps != push_ps)
+      fail($sformatf("bench: the read entered the bridge at %0d ps, not at %0d ps", request_push_ps, push_ps));
+    if (!apb_results[ticket].error)
+      fail($sformatf("read of MEM_WRITES waiting at the core reset returned %h without PSLVERR (%s)",
+                     apb_results[ticket].rdata, apb_when(apb_results[ticket])));
+    else check_error(1'b0, REG_MEM_WRITES, apb_results[ticket]);
+
+    wait_cycles(RESET_CYCLES);
+    core_reset_req = 1'b0;
+    wait_until(WAIT_RESET_HIGH);
+    wait_init();
+    expect_read(REG_ID, ID_EXPECTED);
+    expect_read(REG_MEM_WRITES, 32'h0);
+    check_crossing_delay(path, start_ps);
+    crossing_delay_ns[path] = 0.0;
+  endtask
+
+  // Each case with the delay on the flag's synchronizer and on the pointer's.
+  // The phases are taken in the order in which the drifting clocks reach them.
+  task automatic test_bridge_crossing();
+    real delays [3] = '{0.0, 0.4, 0.8};
+    longint offsets [4] = '{1000, 800, 499, 200};
+    longint leads [4] = '{111, 317, 611, 911};
+    int paths_a [2] = '{APB_FLAG, REQUEST_POINTER};
+    int paths_b [2] = '{CORE_FLAG, RESPONSE_POINTER};
+
+    // the phase search can wait 1111 apb_clk cycles for each case
+    max_cycles = max2(max_cycles, 600000);
+    crossing_delays_on();
+
+    foreach (paths_a[p]) begin
+      foreach (delays[d]) begin
+        foreach (offsets[k]) begin
+          int failed;
+          fresh_bridge();
+          failed = fail_count;
+          crossing_apb_reset(paths_a[p], delays[d], offsets[k]);
+          info($sformatf("crossing case A, %0d ps on %s, clk edge %0d ps after the apb_clk edge: %s",
+                         longint'(delays[d] * 1000.0), crossing_name(paths_a[p]), offsets[k], (fail_count == failed) ? "pass" : "FAIL"));
+        end
+      end
+    end
+
+    foreach (paths_b[p]) begin
+      foreach (delays[d]) begin
+        foreach (leads[k]) begin
+          int failed;
+          fresh_bridge();
+          failed = fail_count;
+          crossing_core_reset(paths_b[p], delays[d], leads[k]);
+          info($sformatf("crossing case B, %0d ps on %s, clk edge 2 %0d ps before the apb_clk edge: %s",
+                         longint'(delays[d] * 1000.0), crossing_name(paths_b[p]), leads[k], (fail_count == failed) ? "pass" : "FAIL"));
+        end
+      end
+    end
+  endtask
+
+  initial begin
+    wait (booted);
+    if (test_name == "bridge_crossing") begin
+      test_bridge_crossing();
+      finish_test();
+    end
+  end
+`endif
+
   initial begin
     wait (booted);
     case (test_name)
       "workload", "filter_off", "core_reset", "apb_reset", "ct_pool", "sram_port", "notice_order",
       "stale_memory", "overflow_parity", "errors_regs", "same_line", "counterexamples", "review_cases",
       "mutant_cases": ;
+`ifdef IWA_TB_CROSSING_DELAY
+      "bridge_crossing": ;
+`endif
       default: begin
         fail($sformatf("unknown test %s", test_name));
         end_run();

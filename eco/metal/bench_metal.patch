@@ -353,9 +353,9 @@
        "stale_memory", "overflow_parity", "errors_regs", "same_line", "counterexamples", "review_cases",
 -      "mutant_cases", "eco_cases", "late_stepping": ;
 +      "mutant_cases", "eco_cases", "late_stepping", "error_seen": ;
-       default: begin
-         fail($sformatf("unknown test %s", test_name));
-         end_run();
+ `ifdef IWA_TB_CROSSING_DELAY
+       "bridge_crossing": ;
+ `endif
 @@ -3775,6 +4046,7 @@
        test_review_cases();
        test_eco_cases();
