@@ -149,14 +149,16 @@ A later change to the architecture is reviewed in the same way.
      - serious, minor with an exact abstract
      - Slice supply pins on M5, abstracts written with the exact shapes of
        pins and straps, and M6 over the slices left to the top.
-     - Partly met.
+     - Met.
        The eastbound data crosses the slices on M6 and every top run routed
        with no DRC marker.
        Run route-08 took the top's global-route overflow from 60 edges to
        1, by placing each port's channel stage beside its commit unit pins
        and by narrowing the slice grid's M6 straps to a fifth of the
-       tracks; the last edge lies in the north channel at an M7 strap's via
-       stacks and is listed open (``route-08.rst``).
+       tracks (``route-08.rst``).
+       With 90% of the horizontal and 75% of the vertical tracks reserved,
+       the top's global route ends with no overflowing edge in the router's
+       final congestion report (``route-09.rst``).
    * - 11
      - The top's 2.0% of IR drop needs a fine feed over the commit unit,
        where the regfiles alone give about 4.9 W/mm2.

@@ -75,6 +75,10 @@ a free line slot in the commit unit and room in its header queue
 (HDR_QUEUE_DEPTH = 4), so a beat in flight is never refused.
 The beats go to the commit unit with their slot number, and the header goes
 with its slot to the crossbar.
+The ready register is cleared at the same edge at which the logic behind it
+takes the registered copy of the core reset, so that copy also gates
+``igP_ready`` (and ``upd_ready`` in the update router), and both are low
+at that edge.
 Port 3 sits above the commit unit and its data passes straight down into it.
 The data of ports 0 to 2 runs east above the slices on M6, with repeaters in
 the channels between partitions.
@@ -173,6 +177,13 @@ Gray-coded pointers, following the dual-clock FIFO between asynchronous
 domains in 3D-MMC: A Modular 3D Multi-Core Architecture with Efficient
 Resource Pooling, section III-A (Architecture Description).
 The register block is in the ``clk`` domain.
+A FIFO's reader flushes onto the synchronized write pointer from its own
+reset until both sides run.
+Its write pointer keeps its value through a reset of the writing domain
+alone and is cleared only while the reader is seen in reset (``core_ready``
+on the APB side, ``apb_running`` in the core), so a jump of the pointer
+always reaches a flushing reader, whichever of the pointer and the reader's
+flag crosses first.
 The slices report events as pulses and the counters stay in the top.
 SCRATCH lives on the APB side, so that the second ECO finds an APB-side
 decode to extend.

@@ -591,3 +591,23 @@ A record of each run that decided something is named in the last column.
      - 0
      - partitions counted as macros
      - ``signoff-04.rst``
+   * - route-09, old reserve
+     - iwa
+     - GDS
+     - +28.7 in the flow
+     - 0
+     - +6.6 in the flow
+     - 0 (last pass line 2)
+     - 0
+     - partitions counted as macros
+     - ``route-09.rst``
+   * - route-09, reserve of the comment
+     - iwa
+     - GDS
+     - +48.8 at sign-off (``--only slack``)
+     - 0
+     - +7.7 at sign-off
+     - 0 (last pass line 5)
+     - 0
+     - partitions counted as macros
+     - ``route-09.rst``
