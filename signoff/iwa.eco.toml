@@ -40,6 +40,6 @@ start = "build/flow/iwa/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
   "u_apb_slave.u_registers.force_q*", "u_force_sync.stage*",
-  "_14282_", "_14286_", "_14290_", "_14294_", "_20027_", "_20028_", "_20029_",
+  "_14289_", "_14293_", "_14297_", "_14302_", "_20027_", "_20028_", "_20029_",
 ]
 reason = "the ECO adds the four force_q flops on the APB clock and the eight flops of u_force_sync on the core clock, each on an existing leaf net of its clock tree, and removes the seven gates that fed prdata_q[3:0] and pslverr_q, which the patch drives anew for the read-back at 0x804"
