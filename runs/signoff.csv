@@ -2,51 +2,51 @@ name,figure,value
 iwa,bench_workload_end_ns,3054.7
 iwa,bench_workload_start_ns,1057.1
 iwa,bench_write_interval_cycles,2
-iwa,cell_area_um2,4651.41
+iwa,cell_area_um2,4714.27
 iwa,core_area_um2,103477
 iwa,die_area_um2,103749
-iwa,excepted_endpoints,13720
+iwa,excepted_endpoints,13704
 iwa,exceptions,9
-iwa,hold_slack_ns,0.004805
+iwa,hold_slack_ns,0.007712
 iwa,max_delays_ns,11
 iwa,period_ns,1.111
-iwa,power_mw,282.436
-iwa,setup_slack_ns,0.063645
+iwa,power_mw,282.577
+iwa,setup_slack_ns,0.048787
 iwa,synth_cells,12101
-iwa,timed_endpoints,28242
-iwa,wire_length_um,537120
+iwa,timed_endpoints,28238
+iwa,wire_length_um,538382
 iwa-eco,bench_workload_end_ns,3054.7
 iwa-eco,bench_workload_start_ns,1057.1
 iwa-eco,bench_write_interval_cycles,2
-iwa-eco,cell_area_um2,4666.78
+iwa-eco,cell_area_um2,4727.96
 iwa-eco,core_area_um2,103477
 iwa-eco,die_area_um2,103749
-iwa-eco,excepted_endpoints,13784
+iwa-eco,excepted_endpoints,13768
 iwa-eco,exceptions,9
-iwa-eco,hold_slack_ns,0.005133
+iwa-eco,hold_slack_ns,0.007873
 iwa-eco,max_delays_ns,11
 iwa-eco,period_ns,1.111
-iwa-eco,power_mw,282.492
-iwa-eco,setup_slack_ns,0.063575
-iwa-eco,synth_cells,12098
-iwa-eco,timed_endpoints,28302
-iwa-eco,wire_length_um,540346
+iwa-eco,power_mw,282.632
+iwa-eco,setup_slack_ns,0.047742
+iwa-eco,synth_cells,12127
+iwa-eco,timed_endpoints,28298
+iwa-eco,wire_length_um,541166
 iwa-metal,bench_workload_end_ns,3054.7
 iwa-metal,bench_workload_start_ns,1057.1
 iwa-metal,bench_write_interval_cycles,2
-iwa-metal,cell_area_um2,4666.78
+iwa-metal,cell_area_um2,4727.96
 iwa-metal,core_area_um2,103477
 iwa-metal,die_area_um2,103749
-iwa-metal,excepted_endpoints,13784
+iwa-metal,excepted_endpoints,13768
 iwa-metal,exceptions,9
-iwa-metal,hold_slack_ns,0.005382
+iwa-metal,hold_slack_ns,0.007874
 iwa-metal,max_delays_ns,11
 iwa-metal,period_ns,1.111
-iwa-metal,power_mw,282.253
-iwa-metal,setup_slack_ns,0.063462
-iwa-metal,synth_cells,12126
-iwa-metal,timed_endpoints,28304
-iwa-metal,wire_length_um,540720
+iwa-metal,power_mw,282.39
+iwa-metal,setup_slack_ns,0.047112
+iwa-metal,synth_cells,12124
+iwa-metal,timed_endpoints,28300
+iwa-metal,wire_length_um,541732
 iwa_commit,bench_workload_end_ns,2280.3
 iwa_commit,bench_workload_start_ns,7.2
 iwa_commit,bench_write_interval_cycles,2
