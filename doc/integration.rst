@@ -12,20 +12,23 @@ floorplan and budgets in Design plan.
 The block keeps one write per ingress port every two cycles while the hub's
 neighbours meet the bounds of Interface, section Full-rate condition.
 
-The figures in these notes come from run signoff-04, one ``make signoff``
-on a clean checkout of release 1.1 (commit ``77ae9bd``) that rebuilt the
+The figures in these notes come from run signoff-06, one ``make signoff``
+on a clean checkout of release 1.2 (commit ``69ef965``) that rebuilt the
 base, ECO and metal revisions and judged every level with ``--release``,
-unless a row names another run; run signoff-03 gave the same figures.
+unless a row names another run; run signoff-05 gave the same figures.
 Every level of the three revisions passed there, and the project's own
-checks passed on each, so release 1.1 is signed off in all three.
-Release 1.1 adds spare cells to every level, a timed ``scan_en`` tree and
-the metal revision to release 1.0 (commit ``df7a751``, run signoff-01).
+checks passed on each, so release 1.2 is signed off in all three.
+Release 1.2 mends the top's ready outputs in a core reset and the register
+bridge's reset order in release 1.1 (commit ``77ae9bd``, run signoff-04),
+which added spare cells to every level, a timed ``scan_en`` tree and the
+metal revision to release 1.0 (commit ``df7a751``, run signoff-01).
 
 Revisions
 ---------
 
 The block is handed off in three revisions.
-The base revision is built from the frozen RTL.
+The base revision is built from ``rtl/``, the frozen RTL with the mends of
+the ready outputs in a core reset and of the bridge's reset order.
 The ECO revision adds two functional ECOs to it, kept as patches of the
 frozen sources and specified in Interface, section ECO revision.
 The metal revision changes the ECO revision's top in the metal layers only,
@@ -297,7 +300,7 @@ that insertion from the pin.
      - Run
    * - insertion from the ``clk`` pin
      - 600 ps
-     - 369.5 to 425.7 ps, three revisions
+     - 384.6 to 440.9 ps, three revisions
      - ``make check-clock-tree``
    * - skew over all registers and macro clock pins
      - 100 ps
@@ -305,7 +308,7 @@ that insertion from the pin.
      - ``make check-clock-tree``
    * - insertion from the ``apb_clk`` pin
      - none
-     - 50.9 to 52.7 ps (ECO and metal revisions 50.8 to 54.6 ps)
+     - 52.0 to 54.1 ps (ECO and metal revisions 52.4 to 54.7 ps)
      - ``make check-clock-tree``
 
 Port timing
@@ -368,44 +371,44 @@ and the constraints bound that path at 1 ns with no hold check.
      - Shift mode
      - Run
    * - setup at SS, top timed with the partitions' views
-     - +63.6 ps
-     - +191.1 ps
+     - +48.8 ps
+     - +235.8 ps
      - sign-off
    * - hold at FF, top timed with the partitions' views
-     - +4.8 ps
-     - +4.8 ps
+     - +7.7 ps
+     - +7.7 ps
      - sign-off
    * - setup at SS, flat over all levels
-     - +69.1 ps
-     - +190.6 ps
+     - +46.3 ps
+     - +235.5 ps
      - ``make check-flat-timing``
    * - hold at FF, flat over all levels
      - +4.7 ps
      - +4.7 ps
      - ``make check-flat-timing``
    * - setup at SS, ECO revision, top timed with the partitions' views
-     - +63.6 ps
-     - +191.5 ps
+     - +47.7 ps
+     - +234.2 ps
      - sign-off
    * - hold at FF, ECO revision, top timed with the partitions' views
-     - +5.1 ps
-     - +5.1 ps
+     - +7.9 ps
+     - +7.9 ps
      - sign-off
    * - setup at SS, ECO revision, flat over all levels
-     - +65.8 ps
-     - +191.1 ps
+     - +51.0 ps
+     - +233.8 ps
      - ``make checks-eco``
    * - setup at SS, metal revision, top timed with the partitions' views
-     - +63.5 ps
-     - +109.1 ps
+     - +47.1 ps
+     - +209.7 ps
      - sign-off
    * - hold at FF, metal revision, top timed with the partitions' views
-     - +5.4 ps
-     - +5.4 ps
+     - +7.9 ps
+     - +7.9 ps
      - sign-off
    * - setup at SS, metal revision, flat over all levels
-     - +65.8 ps
-     - +108.6 ps
+     - +49.9 ps
+     - +209.3 ps
      - ``make checks-metal``
 
 Resets
@@ -423,7 +426,8 @@ two rising edges of its clock, with both clocks running.
      - Effect
    * - ``rst_n``
      - Clears all ``clk`` state, drops the writes and notices in flight and
-       holds ``igP_ready`` and ``upd_ready`` low.
+       holds ``igP_ready`` and ``upd_ready`` low from the second ``clk``
+       edge after ``rst_n`` falls.
        After release each slice initializes its filter copy in 256 cycles,
        and core registers answer with PSLVERR until that is done.
        APB-side registers (SCRATCH, and FORCE_COHERENT in the ECO revision)
@@ -528,10 +532,10 @@ must come at least one shift period after the last shift edge.
      - Value
      - Run
    * - setup at SS, top with the partitions' views
-     - +4.573 ns (ECO and metal revisions +4.572 ns)
+     - +4.598 ns (ECO and metal revisions +4.592 ns)
      - sign-off
    * - hold at FF, top with the partitions' views
-     - +161.3 ps (ECO and metal revisions +160.9 ps)
+     - +137.4 ps (ECO and metal revisions +137.5 ps)
      - sign-off
 
 .. list-table::
@@ -623,7 +627,7 @@ is 1.0%.
      - sign-off
    * - sum over the levels, ECO and metal revisions
      - 3.0%
-     - 2.29% on VSS, 2.32% on VDD
+     - 2.29% on VSS, 2.32% (ECO) and 2.31% (metal) on VDD
      - ``make checks-eco``, ``make checks-metal``
 
 .. list-table::
@@ -639,13 +643,13 @@ is 1.0%.
      - 166.0 mW
      - sign-off, the commit unit's own workload run
    * - the block with its partitions, base revision
-     - 282.4 mW
+     - 282.6 mW
      - sign-off
    * - the block with its partitions, ECO revision
-     - 282.5 mW
+     - 282.6 mW
      - sign-off
    * - the block with its partitions, metal revision
-     - 282.3 mW
+     - 282.4 mW
      - sign-off
 
 Views

@@ -1026,9 +1026,8 @@ compare, and its reserve covers the extra input on the decision OR and its
 placement in the free area.
 
 The reserves were measured with ``make eco-reserves`` on the routed
-databases of run route-08 (base top) and run eco-02 (both ECO levels), with
-the slice of run route-06, at SS in the functional mode with the committed
-constraints.
+databases of run signoff-06 (base and ECO revisions of the slice and the
+top), at SS in the functional mode with the committed constraints.
 Parasitics come from the router's own extraction, which placed single paths
 up to 8 ps below and 20 ps above sign-off's timing of the same database.
 The cost of an ECO is taken at the endpoint of its worst path.
@@ -1044,33 +1043,33 @@ The cost of an ECO is taken at the endpoint of its worst path.
      - Reserve
    * - slice S3, decision and allocation
      - 60
-     - 60.6
-     - 60.9
-     - -0.3
+     - 117.4
+     - 118.1
+     - -0.8
      - met
    * - ingress header registers, paths in
      - 100
-     - 96.5
-     - 95.8
-     - 0.7
-     - short by 3.5 ps
+     - 88.5
+     - 88.3
+     - 0.2
+     - short by 11.5 ps
    * - ingress header registers, paths out
      - 100
-     - 140.6
-     - 140.5
-     - 0.1
+     - 165.9
+     - 165.9
+     - 0.0
      - met
    * - APB decode, APB side
      - 100
-     - 762.0
-     - 738.8
-     - 46.8
+     - 775.4
+     - 771.9
+     - 8.9
      - met
    * - APB decode, core side
      - 100
-     - 174.9
-     - 174.9
-     - 0.0
+     - 217.8
+     - 217.6
+     - 0.2
      - met
 
 S3's worst path does not start at the macro, as derived above, but at the
@@ -1078,10 +1077,10 @@ conflict table's valid bits and runs through the free-entry select into
 ``s3_entry``.
 The macro path ends at ``s2_coherent`` one stage earlier, and the first ECO's
 term on the decision OR costs less than its reserve.
-The ingress header keeps 96.5 ps on the head target's select from
-``ig1_hdr[0]``, which the second ECO does not touch, and its OR on
-``force_coherent`` costs 0.7 ps there.
-The header reserve is 3.5 ps short in the base revision, and it is listed
+The ingress header keeps 88.5 ps on the head target's select from
+``ig1_valid``, which the second ECO does not touch, and its OR on
+``force_coherent`` costs 0.2 ps there.
+The header reserve is 11.5 ps short in the base revision, and it is listed
 as open.
 
 An ECO may move at most 2% of the existing instances of the level it touches.

@@ -611,3 +611,93 @@ A record of each run that decided something is named in the last column.
      - 0
      - partitions counted as macros
      - ``route-09.rst``
+   * - signoff-05
+     - iwa
+     - GDS, SIGNOFF PASS, release, one make signoff
+     - +48.8 at sign-off
+     - 0
+     - +7.7 at sign-off
+     - 0 (last pass line 5)
+     - 0
+     - partitions counted as macros
+     - ``signoff-05.rst``
+   * - signoff-05
+     - iwa-eco
+     - GDS, SIGNOFF FAIL (frozen), release
+     - +47.7 at sign-off
+     - 0
+     - +7.9 at sign-off
+     - not routed globally again
+     - 0
+     - partitions counted as macros
+     - ``signoff-05.rst``
+   * - signoff-05
+     - iwa-metal
+     - GDS, SIGNOFF PASS, release, one make signoff
+     - +47.1 at sign-off
+     - 0
+     - +7.9 at sign-off
+     - not routed globally again
+     - 0
+     - partitions counted as macros
+     - ``signoff-05.rst``
+   * - signoff-06
+     - iwa_slice
+     - GDS, SIGNOFF PASS, release, one make signoff
+     - +78.4 at sign-off
+     - 0
+     - +11.1 at sign-off
+     - 0
+     - 0
+     - 3,052
+     - ``signoff-06.rst``
+   * - signoff-06
+     - iwa_commit
+     - GDS, SIGNOFF PASS, release, one make signoff
+     - +54.5 at sign-off
+     - 0
+     - +6.0 at sign-off
+     - 0
+     - 0
+     - 8,150
+     - ``signoff-06.rst``
+   * - signoff-06
+     - iwa
+     - GDS, SIGNOFF PASS, release, one make signoff
+     - +48.8 at sign-off
+     - 0
+     - +7.7 at sign-off
+     - 0 (last pass line 5)
+     - 0
+     - partitions counted as macros
+     - ``signoff-06.rst``
+   * - signoff-06
+     - iwa_slice-eco
+     - GDS, SIGNOFF PASS, release, one make signoff
+     - +78.1 at sign-off
+     - 0
+     - +11.1 at sign-off
+     - not routed globally again
+     - 0
+     - 3,057
+     - ``signoff-06.rst``
+   * - signoff-06
+     - iwa-eco
+     - GDS, SIGNOFF PASS, release, one make signoff
+     - +47.7 at sign-off
+     - 0
+     - +7.9 at sign-off
+     - not routed globally again
+     - 0
+     - partitions counted as macros
+     - ``signoff-06.rst``
+   * - signoff-06
+     - iwa-metal
+     - GDS, SIGNOFF PASS, release, one make signoff
+     - +47.1 at sign-off
+     - 0
+     - +7.9 at sign-off
+     - not routed globally again
+     - 0
+     - partitions counted as macros
+     - ``signoff-06.rst``
