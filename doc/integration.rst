@@ -15,13 +15,9 @@ neighbours meet the bounds of Interface, section Full-rate condition.
 The figures in these notes come from run signoff-06, one ``make signoff``
 on a clean checkout of release 1.2 (commit ``69ef965``) that rebuilt the
 base, ECO and metal revisions and judged every level with ``--release``,
-unless a row names another run; run signoff-05 gave the same figures.
+unless a row names another run.
 Every level of the three revisions passed there, and the project's own
 checks passed on each, so release 1.2 is signed off in all three.
-Release 1.2 mends the top's ready outputs in a core reset and the register
-bridge's reset order in release 1.1 (commit ``77ae9bd``, run signoff-04),
-which added spare cells to every level, a timed ``scan_en`` tree and the
-metal revision to release 1.0 (commit ``df7a751``, run signoff-01).
 
 Revisions
 ---------
@@ -76,6 +72,7 @@ and the pin table below holds for all three.
 The hub selects a revision by integrating that revision's views, from
 ``REVISION/iwa`` of the hand-off (``base``, ``eco`` or ``metal``).
 Its floorplan and its connections to the block stay the same for each.
+Each level's sign-off verdict with ``--release`` is given below.
 
 .. list-table::
    :header-rows: 1
@@ -96,8 +93,6 @@ Its floorplan and its connections to the block stay the same for each.
      - SIGNOFF PASS
      - SIGNOFF PASS
      - SIGNOFF PASS
-
-The verdicts are release 1.1's, each from a run with ``--release``.
 
 Placement
 ---------
@@ -715,15 +710,7 @@ The top's views rest on its partitions' views and on the SRAM models.
 Open items
 ----------
 
-* The top's global routing ends with one gcell edge over capacity in the
-  north channel, where detailed routing has no violation (run route-08).
 * The input transition and capacitance of the clock pins are not recorded.
-* The partitions' views are written from the flow's constraints, which cut
-  the paths from ``scan_en``, so the views have no timing arcs at
-  ``scan_en`` and the top then times it to the partition pins as a load
-  only.
-  The ``scan_en`` slack in section Scan was measured with views that keep
-  those arcs.
 * No halo or keep-out around the block in the hub has been set or checked.
 * Timing figures through an SRAM, at the block and in its views, rest on
   typical-only macro models.
