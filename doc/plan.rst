@@ -1167,7 +1167,7 @@ One gate level taken from a cluster at the limit therefore fits inside the
 A tighter radius would multiply the clusters, since they grow with the area
 that they cover.
 
-The counts below are those of the placement reports of run signoff-02.
+The counts below are those of the placement reports of run signoff-06.
 The routed figures stand in the README.
 
 .. list-table::
@@ -1190,9 +1190,9 @@ The routed figures stand in the README.
      - 23.6 um
    * - iwa (top)
      - 4,353
-     - 44
-     - 880
-     - 21.8 um
+     - 43
+     - 860
+     - 20.6 um
 
 Repair, resizing, the scan stitcher and the ECO stage leave the spares in
 place and unconnected, and the ECO revision's frozen check holds their
