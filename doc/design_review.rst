@@ -156,7 +156,7 @@ A later change to the architecture is reviewed in the same way.
        1, by placing each port's channel stage beside its commit unit pins
        and by narrowing the slice grid's M6 straps to a fifth of the
        tracks (``route-08.rst``).
-       With 90% of the horizontal and 75% of the vertical tracks reserved,
+       With 10% of the horizontal and 25% of the vertical tracks reserved,
        the top's global route ends with no overflowing edge in the router's
        final congestion report (``route-09.rst``).
    * - 11
@@ -168,9 +168,10 @@ A later change to the architecture is reviewed in the same way.
        unit.
        The pitch is 30 um over the whole die (Design plan, section Bump
        pitch).
-     - The top's whole sign-off run, with the bump sites of Design plan,
-       section Bump pitch, as sources: 1.64% on VDD and 1.75% on VSS, within
-       the top's 2.0%, and 2.18% with the commit unit's 0.43% added.
+     - The top's sign-off run in run signoff-06, with the bump sites of
+       Design plan, section Bump pitch, as sources: 1.82% on VDD and 1.86%
+       on VSS, within the top's 2.0%, and 2.31% and 2.29% with the commit
+       unit's 0.49% and 0.43% added.
        ``make check-ir-sum`` adds the levels.
 
 Run same_line has no finding of its own.
@@ -188,8 +189,8 @@ The edges now carry 1,292 and 1,237 pins.
 
 Since then the header-to-decision latency has been measured at 6 cycles to
 the slice's output register (``make check-latency``), and clock insertion
-measured flat over all levels at run route-06 at 463.8 to 511.8 ps with a
-spread of 48.0 ps (``make check-clock-tree``).
+measured flat over all levels at run signoff-06 at 384.6 to 440.8 ps with a
+skew of 56.2 ps (``make check-clock-tree``).
 The protocol models later showed two behaviours that Interface now states.
 Cross-port order on one line is free (case
 ``tests/cases/cross_port_line_order.txt``), and a notice can wait while

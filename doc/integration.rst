@@ -239,7 +239,7 @@ hand.
 Coordinates are in um in the block's frame, R0, with the origin at the
 lower left corner.
 Each row gives the box around all of a pin's shapes.
-For 1,282 pins that box is the bare pin, 0.084 um deep.
+For 647 pins that box is the bare pin, 0.084 um deep.
 The others carry the block's wire that leaves the pin, which the abstract
 joins to the pin, so their box reaches up to 1 um into the block and its
 centre moves inward by half that depth.

@@ -520,9 +520,9 @@ ECO revision
 ------------
 
 Two functional ECOs change the block after the RTL freeze.
-They are kept as patches of the frozen sources in ``eco/``, and both
-revisions are built: the base revision from ``rtl/`` as frozen, and the ECO
-revision from a copy with every patch applied (``make eco-sources``).
+They are kept as patches of the sources in ``eco/``, and both revisions
+are built: the base revision from ``rtl/``, and the ECO revision from a
+copy with every patch applied (``make eco-sources``).
 The base revision has neither change, and the sections above describe it
 except where this section says otherwise.
 The testbench checks the ECO revision with every run (``make eco-bench``),

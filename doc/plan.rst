@@ -878,28 +878,29 @@ Port budgets count from the mean arrival, so the registers on partition ports
 are kept near the mean.
 
 Each level's tree is built with SLVT clock buffers and a 30 ps skew bound.
-The figures below are measured flat over the routed levels of run route-06
-at SS, from the ``clk`` pin to every register and macro clock pin of the
-top and of the five partition copies (``make check-clock-tree``).
+The figures below are measured flat over the routed levels of the base
+revision in run signoff-06 at SS, from the ``clk`` pin to every register
+and macro clock pin of the top and of the five partition copies (``make
+check-clock-tree``).
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock insertion at SS, run route-06
+   * - Clock insertion at SS, run signoff-06
      - Range (ps)
      - Spread (ps)
    * - ``iwa``, its own registers
-     - 476.8 to 504.2
-     - 27.4
+     - 418.1 to 432.5
+     - 14.4
    * - ``iwa_slice`` copies
-     - 472.7 to 505.3
-     - 32.6
+     - 390.9 to 424.4
+     - 33.5
    * - ``iwa_commit``
-     - 463.8 to 511.8
-     - 48.0
+     - 384.6 to 440.8
+     - 56.2
    * - whole block
-     - 463.8 to 511.8
-     - 48.0
+     - 384.6 to 440.8
+     - 56.2
 
 Both whole-block figures are within the limits of 600 ps and 100 ps.
 
@@ -1085,7 +1086,8 @@ as open.
 
 An ECO may move at most 2% of the existing instances of the level it touches.
 With the routed counts, which include the clock tree and the hold buffers,
-that is 403 of 20,185 instances in a slice and 1,021 of 51,084 in the top.
+that is 405 of 20,276 instances in a slice and 1,006 of 50,337 in the top
+(run signoff-06).
 Both ECOs move none.
 
 Spare cells
@@ -1374,6 +1376,8 @@ that keep their timing arcs at ``scan_en``.
 
 At the top the partition pins keep at least +4,665 ps of setup slack at SS
 and +331 ps of hold slack at FF.
+On the routed top of run signoff-06 the ``scan_en`` paths keep +4,598 ps of
+setup slack at SS and +137.4 ps of hold slack at FF.
 In the partitions the worst slews are at clock gates, which the clock tree
 step moves after the tree is built, so that a few leaves reach them over
 longer wires.
