@@ -3544,23 +3544,26 @@ module iwa_tb;
   endtask
 
 `ifdef IWA_TB_CROSSING_DELAY
-  // Bridge crossings with a transport delay on the input of one synchronizer,
-  // within the constraints' bound of 1 ns for each crossing path, so that
-  // either synchronizer of a FIFO can resolve first. The delays need the RTL's
-  // own names, so netlist and Verilator runs leave this code out.
+  // Bridge crossings with a transport delay on the input of one or two
+  // synchronizers, within the constraints' bound of 1 ns for each crossing
+  // path, so that either synchronizer of a FIFO can resolve first. The delays
+  // need the RTL's own names, so netlist and Verilator runs leave this code out.
   localparam int POINTER_BITS = 2;
   localparam int APB_FLAG = 0;
   localparam int REQUEST_POINTER = 1;
   localparam int CORE_FLAG = 2;
   localparam int RESPONSE_POINTER = 3;
+  localparam int BRIDGE_FLAG = 4;
+  localparam int NO_PATH = -1;
 
-  real crossing_delay_ns [4] = '{default: 0.0};
-  longint source_change_ps [4] = '{default: -1};
-  longint input_change_ps [4] = '{default: -1};
+  real crossing_delay_ns [5] = '{default: 0.0};
+  longint source_change_ps [5] = '{default: -1};
+  longint input_change_ps [5] = '{default: -1};
   logic apb_running_in;
   logic [POINTER_BITS-1:0] request_pointer_in;
   logic core_ready_in;
   logic [POINTER_BITS-1:0] response_pointer_in;
+  logic bridge_running_in;
   longint clk_rise_ps = -1;
   longint apb_rise_ps = -1;
   longint request_push_ps = -1;
@@ -3582,6 +3585,7 @@ module iwa_tb;
       APB_FLAG: return "u_apb_running_sync";
       REQUEST_POINTER: return "u_request_fifo.u_write_pointer_sync";
       CORE_FLAG: return "u_core_ready_sync";
+      BRIDGE_FLAG: return "u_bridge_running_sync";
       default: return "u_response_fifo.u_write_pointer_sync";
     endcase
   endfunction
@@ -3607,10 +3611,16 @@ module iwa_tb;
     response_pointer_in <= #(crossing_delay_ns[RESPONSE_POINTER]) dut.u_response_fifo.write_gray_q;
   end
 
+  always @(dut.apb_running) begin
+    source_change_ps[BRIDGE_FLAG] = now_ps();
+    bridge_running_in <= #(crossing_delay_ns[BRIDGE_FLAG]) dut.apb_running;
+  end
+
   always @(dut.u_apb_running_sync.async_in) input_change_ps[APB_FLAG] = now_ps();
   always @(dut.u_request_fifo.u_write_pointer_sync.async_in) input_change_ps[REQUEST_POINTER] = now_ps();
   always @(dut.u_core_ready_sync.async_in) input_change_ps[CORE_FLAG] = now_ps();
   always @(dut.u_response_fifo.u_write_pointer_sync.async_in) input_change_ps[RESPONSE_POINTER] = now_ps();
+  always @(dut.u_bridge_running_sync.async_in) input_change_ps[BRIDGE_FLAG] = now_ps();
 
   task automatic crossing_delays_on();
     if ($bits(dut.u_request_fifo.write_gray_q) != POINTER_BITS || $bits(dut.u_response_fifo.write_gray_q) != POINTER_BITS)
@@ -3619,6 +3629,7 @@ module iwa_tb;
     force dut.u_request_fifo.u_write_pointer_sync.async_in = request_pointer_in;
     force dut.u_core_ready_sync.async_in = core_ready_in;
     force dut.u_response_fifo.u_write_pointer_sync.async_in = response_pointer_in;
+    force dut.u_bridge_running_sync.async_in = bridge_running_in;
   endtask
 
   // the last change of the source must reach the synchronizer exactly delayed
@@ -3737,6 +3748,76 @@ module iwa_tb;
     crossing_delay_ns[path] = 0.0;
   endtask
 
+  // APB reset alone with core traffic running. A read enters the bridge at
+  // the edge after the reset falls, and seven accesses are queued as the reset
+  // ends, so that the master starts the first in the next apb_clk cycle.
+  task automatic crossing_bridge_running(real delay_ns, int partner, real partner_delay_ns, longint offset_ps);
+    longint start_ps;
+    longint edge_ps;
+    int at_reset;
+    int first;
+
+    control_write(32'h0000_000F);
+    scratch_write(32'h5A5A_A5A5);
+    start_ps = now_ps();
+    crossing_delay_ns[BRIDGE_FLAG] = delay_ns;
+    if (partner != NO_PATH) crossing_delay_ns[partner] = partner_delay_ns;
+    edge_ps = apb_edge_with_offset(start_ps + 40 * apb_period_ps(), offset_ps);
+
+    // Core traffic. The stall watchdog is restarted, because it counts from
+    // the last transfer, which can be thousands of cycles back.
+    wait_until_ps(edge_ps - 20 * apb_period_ps());
+    last_progress = now_edge;
+    for (int k = 0; k < 300; k++) begin
+      for (int p = 0; p < NUM_PORTS; p++)
+        stim.push_write(p, stim.fresh_line(stim.rand_range(0, NUM_SLICES - 1)), stim.rand_range(0, 9) == 0, stim.rand_range(0, 3));
+    end
+    for (int k = 0; k < 100; k++) stim.push_notice(1'b1, stim.fresh_line(k % NUM_SLICES), 4);
+
+    // read in the bridge at the reset
+    wait_until_ps(edge_ps - 2 * apb_period_ps() + 1000);
+    at_reset = apb_submit(1'b0, REG_ID, '0);
+    wait_until_ps(edge_ps - 100);
+    apb_rst_n = 1'b0;
+    repeat (3) @(negedge apb_clk);
+    if (request_push_ps != edge_ps)
+      fail($sformatf("bench: the read entered the bridge at %0d ps, not at %0d ps", request_push_ps, edge_ps));
+    @(posedge apb_clk);
+    #(1.0);
+    apb_rst_n = 1'b1;
+    scratch_value = '0;
+
+    // accesses from the first cycle after the reset
+    first = apb_submit(1'b1, REG_CONTROL, 32'h0000_0005);
+    void'(apb_submit(1'b0, REG_CONTROL, '0));
+    void'(apb_submit(1'b0, REG_SCRATCH, '0));
+    void'(apb_submit(1'b0, REG_ID, '0));
+    void'(apb_submit(1'b1, REG_CONTROL, 32'h0000_000F));
+    void'(apb_submit(1'b0, REG_CONTROL, '0));
+    void'(apb_submit(1'b0, REG_STATUS, '0));
+    wait_until(WAIT_APB, first + 6, 0, 8000);
+    if (wait_failed) end_run();
+    if (reached(WAIT_INGRESS, 0, 0)) fail("bench: core traffic ended before the last access after the APB reset");
+    if (apb_results[first].start_apb != apb_release_cycle)
+      fail($sformatf("bench: the first access started %0d apb_clk cycles after the APB reset ended, not in the first",
+                     apb_results[first].start_apb - apb_release_cycle));
+    if (!apb_results[at_reset].aborted)
+      fail($sformatf("bench: the read in the bridge at the APB reset was not abandoned (%s)", apb_when(apb_results[at_reset])));
+    control_changed(32'h0000_0005, apb_results[first]);
+    check_read(REG_CONTROL, apb_results[first + 1], 32'h0000_0005, '1);
+    check_read(REG_SCRATCH, apb_results[first + 2], 32'h0, '1);
+    check_read(REG_ID, apb_results[first + 3], ID_EXPECTED, '1);
+    control_changed(32'h0000_000F, apb_results[first + 4]);
+    check_read(REG_CONTROL, apb_results[first + 5], 32'h0000_000F, '1);
+    check_read(REG_STATUS, apb_results[first + 6], 32'h1, 32'h1);
+
+    drain();
+    check_counters();
+    check_crossing_delay(BRIDGE_FLAG, start_ps);
+    if (partner != NO_PATH) check_crossing_delay(partner, start_ps);
+    crossing_delay_ns = '{default: 0.0};
+  endtask
+
   // Each case with the delay on the flag's synchronizer and on the pointer's.
   // The phases are taken in the order in which the drifting clocks reach them.
   task automatic test_bridge_crossing();
@@ -3745,6 +3826,7 @@ module iwa_tb;
     longint leads [4] = '{111, 317, 611, 911};
     int paths_a [2] = '{APB_FLAG, REQUEST_POINTER};
     int paths_b [2] = '{CORE_FLAG, RESPONSE_POINTER};
+    int partners [3] = '{NO_PATH, APB_FLAG, RESPONSE_POINTER};
 
     // the phase search can wait 1111 apb_clk cycles for each case
     max_cycles = max2(max_cycles, 600000);
@@ -3772,6 +3854,22 @@ module iwa_tb;
           crossing_core_reset(paths_b[p], delays[d], leads[k]);
           info($sformatf("crossing case B, %0d ps on %s, clk edge 2 %0d ps before the apb_clk edge: %s",
                          longint'(delays[d] * 1000.0), crossing_name(paths_b[p]), leads[k], (fail_count == failed) ? "pass" : "FAIL"));
+        end
+      end
+    end
+
+    // the return flag alone, behind a late apb_running, and beside a late response pointer
+    foreach (delays[d]) begin
+      foreach (partners[q]) begin
+        foreach (offsets[k]) begin
+          int failed;
+          string also;
+          fresh_bridge();
+          failed = fail_count;
+          crossing_bridge_running(delays[d], partners[q], 0.8, offsets[k]);
+          also = (partners[q] == NO_PATH) ? "" : $sformatf(" and 800 ps on %s", crossing_name(partners[q]));
+          info($sformatf("crossing case A, %0d ps on %s%s, clk edge %0d ps after the apb_clk edge, traffic and first-cycle accesses: %s",
+                         longint'(delays[d] * 1000.0), crossing_name(BRIDGE_FLAG), also, offsets[k], (fail_count == failed) ? "pass" : "FAIL"));
         end
       end
     end
