@@ -74,10 +74,10 @@ bench-faults:
 	done; exit $$failed
 bench-faults: $(BENCH_DIR)/files.f
 
-# The bridge's crossing cases, with a transport delay on the input of one
-# synchronizer at a time. The delays reach into the RTL, so the testbench
+# The bridge's crossing cases, with a transport delay on the input of one or
+# two synchronizers. The delays reach into the RTL, so the testbench
 # holds them under IWA_TB_CROSSING_DELAY and only this target defines it.
-CROSSING_CASES ?= 48
+CROSSING_CASES ?= 84
 
 .PHONY: bench-crossing
 bench-crossing: $(BENCH_DIR)/files.f
@@ -94,7 +94,7 @@ bench-crossing: $(BENCH_DIR)/files.f
 # The run named for each planted fault of tests/cases/reset_*.patch must fail
 # a check in a patched copy of the RTL.
 RESET_FAULTS := $(sort $(wildcard tests/cases/reset_*.patch))
-RESET_FAULT_RUNS ?= reset_ready_late:core_reset reset_bridge_pointer:bridge_crossing
+RESET_FAULT_RUNS ?= reset_ready_late:core_reset reset_bridge_pointer:bridge_crossing reset_bridge_running:bridge_crossing
 
 .PHONY: reset-faults
 reset-faults: $(BENCH_DIR)/files.f
