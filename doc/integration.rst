@@ -281,6 +281,28 @@ or the block's paths at the ports have to be timed again with its views.
 Crossings between them go through synchronizers or the dual-clock FIFOs
 of the APB bridge.
 
+The clock pins' load is the input capacitance of the base revision's
+Liberty views, and the transition is the one at the pin in the top's
+sign-off timing of run signoff-06, where that buffer drives it.
+An edge at the pin slower than this adds to the insertion delay that the
+views count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Load, slow / typical / fast
+     - Transition at the pin, SS / TT / FF
+   * - ``clk``
+     - 1.06 / 1.12 / 1.22 fF
+     - 14.7 / 9.9 / 7.3 ps
+   * - ``apb_clk``
+     - 10.3 / 10.9 / 11.8 fF
+     - 48.1 / 32.3 / 23.9 ps
+
+In the ECO and metal revisions ``apb_clk`` also drives the FORCE_COHERENT
+register and its load is 10.4 / 11.0 / 11.9 fF.
+
 Inside the block a single tree runs from the ``clk`` pin to the registers
 and macro clock pins of the top and its partitions.
 The Liberty views are timed with propagated clocks, so their arcs count
@@ -710,7 +732,6 @@ The top's views rest on its partitions' views and on the SRAM models.
 Open items
 ----------
 
-* The input transition and capacitance of the clock pins are not recorded.
 * No halo or keep-out around the block in the hub has been set or checked.
 * Timing figures through an SRAM, at the block and in its views, rest on
   typical-only macro models.
